@@ -113,7 +113,8 @@ def estimate_channel(samples, code):
                 i, q = samples[antenna][CORR_START + j + lag]
                 acc_i += train[j] * i
                 acc_q += train[j] * q
-            lags.append((acc_i >> 4, acc_q >> 4))
+            # a full-scale input can reach +2048, one past the 12-bit range
+            lags.append((sat(acc_i >> 4, 12), sat(acc_q >> 4, 12)))
         taps_all.append(lags)
     power = []
     for lag in range(LAGS):

@@ -1,0 +1,187 @@
+=====================
+hull_eq design review
+=====================
+
+The plan was reviewed against the requirements before design work started.
+Concrete cases were worked through it by hand from the kit's LEF and Liberty
+files: ordinary operation, limits, errors and mode changes, and the budgets.
+Nothing was simulated or synthesized for the review. Findings O1 to B5 come
+from the first pass, and R1 to R4 from a second pass over the fixed plan.
+Every finding is fixed in *hull_eq specification* and has a testbench run or
+flow run that covers it.
+
+Results stay "not run yet" until the covering run has been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - O1
+     - Only the estimator derotated its samples. With a one-tap channel the
+       trellis then compared negated or rotated samples against a real
+       reference, and about half of the 116 bits came out wrong.
+     - high
+     - The ingress derotates by beat index before the write, so the front end
+       and the trellis both read derotated samples.
+     - bench runs on multipath bursts at every timing offset, bit-exact
+       against the model
+     - not run yet
+   * - O2
+     - A single shadow set under sustained traffic. An averaging constant
+       copied mid-stream was used by one burst already in equalization and by
+       the next, and waiting for no pending burst never ends.
+     - medium
+     - The ingress copies every configuration field into the burst's
+       descriptor at its first beat, and each stage uses that copy.
+     - bench run with configuration changes under sustained traffic
+     - not run yet
+   * - O3
+     - The testbench checked every hard decision against the transmitted
+       bits, so a correct equalizer failed on noisy bursts.
+     - medium
+     - A run passes when every output equals the model's. Transmitted bits
+       are checked exactly on noise-free bursts and as an error count under a
+       limit set by a model run on noisy ones.
+     - pass rule of every bench run
+     - not run yet
+   * - L1
+     - ``presetn`` alone after a completed transfer. The request and the
+       register file's acknowledge synchronizer restart at 0, the next toggle
+       matches the stale acknowledge, and the core keeps old values while the
+       register file reads back others.
+     - high
+     - Each reset is synchronized into the other domain and clears the
+       request, the acknowledge and their synchronizers. Once both sides are
+       out of reset and the core is ready, one full transfer is sent.
+     - bench run with ``presetn`` in each cycle of a transfer, an access in
+       the first cycle after it, and a read-back of every field
+     - not run yet
+   * - L2
+     - The core acknowledged only between bursts. Configuring with ``rst_n``
+       held hangs the bus, and under traffic a write waits up to 155 beats, or
+       without limit if the router pauses. No reset length can cover that.
+     - high
+     - The core copies into a staging set within three cycles in any phase.
+       A write waits only for a running transfer, at most 16 ``pclk``
+       cycles, and no transfer starts while the core is in reset.
+     - bench run that configures with ``rst_n`` held, releases it and checks
+       every field
+     - not run yet
+   * - L3
+     - A dead antenna gives a second Cholesky pivot of 0, and identical
+       antennas give 0 or -1 LSB. A 30 to 40 dB interferer can round the pivot
+       to zero or below in a 64-bit record.
+     - high
+     - Diagonal loading by delta = max(2, (r00 + r11) >> 7), a clamp of the
+       second pivot at delta, and saturated reciprocals and SNR. The loss in
+       rejection is stated.
+     - bench cases with a dead antenna, identical antennas, zero noise and a
+       30 to 40 dB interferer
+     - not run yet
+   * - L4
+     - A core reset at beat 7 of an output burst drops ``sb_valid`` with no
+       ``sb_last``. A decoder that frames on ``sb_last`` merges the rest with
+       the next burst of the same tag and loses both.
+     - medium
+     - New port ``sb_first``. The decoder drops a burst whose ``sb_last`` has
+       not come before the next ``sb_first``. The beat that can be lost at
+       reset assertion is stated.
+     - bench run with a core reset in mid-output and a decoder model that
+       frames on ``sb_first``
+     - not run yet
+   * - B1
+     - A 250 um west strip beside two 683.1 um macros and a 60 um channel left
+       54 um east of the rows, and 10 to 37 um at ``BMU_COUNT`` = 4. The
+       statistics pair stood on the south boundary with 42 pins on its south
+       edge.
+     - medium
+     - A west strip of about 150 um. The statistics pair stands 60 um off the
+       south boundary with channels on both sides. The pin edges of every
+       macro port are written in the floorplan script.
+     - floorplan check in CI, and zero global-route overflow at the macro
+       edges
+     - not run yet
+   * - B2
+     - The outline rested on one reading of 45%. Read as density in the area
+       that the macros leave, the core would be 1,324 x 1,986 um, where
+       neither two 2 KB macros side by side nor one column of six fit.
+     - medium
+     - Utilization counts cells, taps and macros over the core, as the flow
+       and sign-off do. The reason is stated and both figures are reported.
+     - utilization script at RTL freeze
+     - not run yet
+   * - B3
+     - The block is the source on the soft-output stream. A registered
+       ``sb_ready`` acts a cycle late, so a one-cycle stall in mid-burst loses
+       one beat and repeats another.
+     - high
+     - ``sb_ready`` drives the output register's load enable in the same
+       cycle, with a budget of 6.86 ns. ``rx_ready`` is registered with a
+       two-entry skid buffer, and APB uses one wait state.
+     - bench backpressure run with ``sb_ready`` random and toggling every
+       cycle, and placed timing of that path
+     - not run yet
+   * - B4
+     - The SDC cannot relax the macros' 0.04 ns slew limit on the 128 address
+       and write-mask pins, since the timer keeps the tighter limit.
+     - medium
+     - Each such pin gets its own ``clkinv_8`` placed at the pin. A pin that
+       a routed run shows cannot meet the limit is listed with its measured
+       slew.
+     - electrical check at ss on the routed design
+     - not run yet
+   * - B5
+     - Tap and fill cells have no Liberty view. A list derived from Liberty
+       alone leaves one- and two-site gaps unfilled, which breaks the n-well
+       spacing rule.
+     - medium
+     - The cell-list script also reads the LEF names and keeps tap, fill and
+       decap cells explicitly.
+     - cell-list check, seen to fail once on a bad input, and DRC after fill
+     - not run yet
+   * - R1
+     - Three descriptors are not enough when the decoder stalls. Bursts then
+       wait in the output buffer, both survivor halves, both sample halves and
+       the skid buffer, and a stage reads a descriptor that a newer burst has
+       overwritten.
+     - high
+     - Six descriptors, one for each place that can hold a live burst.
+     - bench backpressure run with the decoder stalled until every
+       descriptor is live, with configuration changes in the stall
+     - not run yet
+   * - R2
+     - After a core reset the first burst could be accepted before the
+       configuration was restored, and it ran on the staging set's reset
+       values instead of the register file's.
+     - medium
+     - ``rx_ready`` stays low until the first transfer after the reset has
+       been copied.
+     - bench run with a core reset alone in mid-traffic under a non-default
+       configuration, with the first burst after it checked
+     - not run yet
+   * - R3
+     - The highest-energy window is ambiguous on equal-tap channels. Noise
+       decides among equal windows, and an early one puts a path on the
+       feedback tap, which can cost about 3 dB.
+     - medium
+     - The latest window whose energy lies within 1/8 of the largest.
+     - bench bursts on equal-tap two-path channels at every timing offset,
+       bit-exact against the model
+     - not run yet
+   * - R4
+     - A reset of one domain alone changed transfer data and handshake flops
+       of the other domain asynchronously, beside logic that was still
+       running on them.
+     - high
+     - Reset levels cross through synchronizers. The register file's bus is
+       cleared synchronously 3 ``pclk`` cycles after ``presetn`` asserts.
+       Handshake flops of the running domain are cleared synchronously.
+     - bench runs with each reset alone, from a random start and in each
+       cycle of a transfer, and the sign-off crossing check
+     - not run yet

@@ -1,0 +1,754 @@
+=====================
+hull_eq specification
+=====================
+
+``hull_eq`` equalizes GSM normal bursts received on two antennas for a
+24-carrier base-station receiver. The burst router hands it one burst at a
+time, one symbol per beat. For each burst we estimate the timing and a 5-tap
+channel per antenna from the midamble, measure the 2x2 residual covariance,
+average it for the burst's carrier and timeslot, and whiten both the samples
+and the taps with it. An 8-state delayed-decision trellis then runs over the
+whole burst, and a traceback turns its decisions and reliabilities into 116
+six-bit soft bits, a timing offset and an SNR code for the channel decoder.
+
+The block is one flat level on sky130hd. It runs at 78 MHz (12.82 ns), six
+times the 13 MHz system reference, and holds about 38,000 standard cells and
+six SRAM macros. At this size a flat run is the normal practice, and it spares
+us abstracts, budgets between levels and a split of the IR-drop limit.
+
+The bit-exact reference is ``model/eq_model.py``. Where this document gives a
+formula, the model computes the same thing, and the RTL must match the model
+on every bit. What is seen at the ports and registers is specified in
+*hull_eq ports and registers*.
+
+
+Burst format and signal model
+=============================
+
+A burst is 156 beats (n = 0 to 155), and beat n carries sample n of both
+antennas. The 148 bits of the normal burst are laid out as follows.
+
+============  ==============================
+Bits          Contents
+============  ==============================
+0 to 2        tail, 0
+3 to 59       data
+60            stealing flag
+61 to 86      training sequence, 26 bits
+87            stealing flag
+88 to 144     data
+145 to 147    tail, 0
+============  ==============================
+
+The 116 soft bits are bits 3 to 60 followed by bits 87 to 144. Bit b is sent
+as the symbol s = 1 - 2b, so bit 0 is +1.
+
+Because of the differential precoding in GSM, linearized GMSK samples that are
+derotated by j^-n carry the data bits themselves as +1/-1 symbols. The
+trellis therefore decides data bits directly and no differential decoder
+follows it. The ingress derotates each sample before it is written, so the
+front end and the trellis both read derotated samples. Negation saturates
+(-2048 becomes 2047).
+
+==========  ===========  ===========
+n mod 4     I out        Q out
+==========  ===========  ===========
+0           I            Q
+1           Q            -I
+2           -I           -Q
+3           -Q           I
+==========  ===========  ===========
+
+At zero timing offset the first channel tap of bit k lands on sample k + 4.
+The offset covers -4 to +4 symbols, so the 5-tap channel window starts at
+sample k + w with w = 0 to 8, and the reported offset is w - 4.
+
+The eight training codes are held in registers TSC0 to TSC7. Bit 25 of a
+register is training bit 0 (the first transmitted), and burst bit 61 + i is
+training bit i. The reset values are the eight GSM codes.
+
+
+Units
+=====
+
+=================================  ==========================  =======  ==========================================================
+Unit                               Module                      Clock    Computes
+=================================  ==========================  =======  ==========================================================
+Ingress                            ``eq_ingress``              clk      skid buffer, framing checks, derotation, sample writes, burst descriptor
+Channel estimator                  ``eq_chest``                clk      midamble correlation over 13 lags, window choice, 5 taps per antenna
+Interference-rejection combiner    ``eq_irc``                  clk      residual covariance, context averaging, regularization, Cholesky factor, tap whitening, reference table, SNR, statistics clear
+Whitener                           ``eq_whiten``               clk      one whitened and scaled sample pair per trellis step
+Branch-metric unit                 ``eq_bmu`` x ``BMU_COUNT``  clk      one branch per cycle, for both values of the fifth symbol
+Add-compare-select                 ``eq_acs``                  clk      path metrics, decisions, reliabilities, survivor writes
+Traceback and soft output          ``eq_traceback``            clk      traceback, soft bits, output buffer, ``sb_*`` stream
+Sequencer                          ``eq_seq``                  clk      buffer ownership, phase control, six descriptors, clock-gate enables, statistics clear start, status events
+Register file                      ``eq_apb``                  pclk     APB3 slave, configuration and status registers
+Domain crossing                    ``eq_cdc``                  both     configuration transfer to clk, status transfer to pclk
+=================================  ==========================  =======  ==========================================================
+
+Macros, clock gates and synchronizers are only instantiated through the
+wrappers ``eq_sram_512x32``, ``eq_sram_256x32``, ``eq_clock_gate``,
+``eq_sync`` and ``eq_reset_sync``.
+
+``BMU_COUNT`` is a parameter of ``hull_eq`` and takes 4, 8 or 16. A trellis
+step has 16 branches (8 states, 2 predecessors each), so a step takes
+16 / ``BMU_COUNT`` cycles. We plan on 8. After the first synthesis we count
+cells and keep the value that comes nearest 38,000 cells.
+
+Each BMU computes the metric of one branch for both values of the survivor's
+fifth symbol. The ACS picks one of the two with the decision that the
+predecessor stored in the previous step, so the per-survivor feedback adds
+only a 2:1 mux to the loop. The reference values of the 32 five-symbol
+patterns per antenna are computed once per burst, so a BMU only subtracts and
+squares.
+
+
+Algorithm
+=========
+
+Every shift is an arithmetic shift (rounding toward minus infinity). The one
+signed division (``l10``) truncates toward zero. Every other division has
+non-negative operands. ``sat(x, b)`` clamps to a b-bit two's-complement
+range and ``sat_u(x, b)`` to 0 to 2^b - 1.
+
+Channel estimation
+------------------
+
+The estimator correlates the 16 central training bits (training bits 5 to 20,
+burst bits 66 to 81) against 13 lags. For antenna a and lag l (0 to 12)::
+
+    tap[a][l] = (sum over j = 0..15 of t[j] * y[a][66 + j + l]) >> 4
+
+where t[j] is the symbol of training bit 5 + j. I and Q are done separately,
+and the result is a 12-bit tap. The lag power p[l] is the sum of I² + Q² of
+both antennas, and the window energy E[w] = p[w] + ... + p[w + 4] for
+w = 0 to 8 (27 bits).
+
+The window is the latest one whose energy lies within 1/8 of the largest::
+
+    threshold = Emax - (Emax >> 3)
+    w = largest w with E[w] >= threshold
+
+The taps of the burst are lags w to w + 4, and the timing offset is w - 4.
+
+We do not take the highest-energy window, because it is ambiguous on channels
+with equal taps. The trellis decides each bit three steps after it enters tap
+0, and the fifth tap is used only through the survivor's own decision, so
+energy at tap 4 does nothing for the decision on its own bit. With two equal
+paths one symbol apart, windows L - 3 to L hold the same energy and the
+largest is picked by noise. The earliest of them puts one path at tap 4 and
+loses about half the energy, about 3 dB. The latest window within the margin
+starts at the first path. It drops a leading path only when that path carries
+less than 1/8 of the energy (0.58 dB).
+
+Residual covariance
+-------------------
+
+The residual is measured on the 16 samples n = w + 68 to w + 83, whose five
+symbols all lie inside the training sequence for every w::
+
+    e[a](n) = y[a](n) - sum over l = 0..4 of s(n - w - l) * tap[a][l]
+
+The sums over the 16 samples are::
+
+    s00 = sum |e0|²        s11 = sum |e1|²        s10 = sum e1 * conj(e0)
+
+and the measured terms are ``r00 = sat_u(s00 >> 12, 12)``,
+``r11 = sat_u(s11 >> 12, 12)`` and ``r10 = sat(s10 >> 12, 12)`` for the real
+and imaginary parts. One LSB of r is 256 LSB² of mean residual power.
+
+Context statistics
+------------------
+
+A context is carrier x 8 + slot (0 to 191). Its record holds the covariance
+average, the power code, the timing and a valid flag. The power code is
+``log2q(E[w]) << 3`` (11 bits), where ``log2q(x)`` is 8 x floor(log2 x) plus
+the three bits below the leading one, and 0 for x = 0.
+
+The record restarts from the measured values when it is not valid, when
+AVG_ENABLE is 0 in the burst's descriptor, or when the new timing differs from
+the stored one by more than one symbol. Otherwise every term moves toward the
+measurement::
+
+    r   = r_old + ((r_new - r_old) >> COV_SHIFT)          r00, r11, r10 re and im
+    pwr = pwr_old + ((pwr_new - pwr_old) >> POWER_SHIFT)
+
+The timing is always replaced and the valid flag set. The record is packed
+into one word in each statistics macro.
+
+========  ======  ============================================
+Macro     Bits    Field
+========  ======  ============================================
+u_sta0    11:0    r00, unsigned
+u_sta0    23:12   r11, unsigned
+u_sta0    31:24   power code bits 7:0
+u_sta1    11:0    r10 real, signed
+u_sta1    23:12   r10 imaginary, signed
+u_sta1    26:24   power code bits 10:8
+u_sta1    30:27   timing offset, signed
+u_sta1    31      valid
+========  ======  ============================================
+
+Regularization and the Cholesky factor
+--------------------------------------
+
+With IRC_ENABLE = 0 both cross terms are taken as 0, which leaves a
+per-antenna noise normalization. The factor is then::
+
+    delta = max(2, (r00 + r11) >> 7)
+    d0    = r00 + delta
+    l10   = sat(trunc(r10 * 1024 / d0), 13)                 real and imaginary, Q10
+    cross = (r10_re² + r10_im²) // d0
+    d1    = max(r11 + delta - cross, delta)
+    g0    = isqrt((1 << 30) // d0)                          15 bits
+    g1    = isqrt((1 << 30) // d1)                          15 bits
+
+``isqrt`` is the integer square root (floor). Both pivots are at least 2,
+so g0 and g1 never exceed 23,170. The loading keeps the whitening finite
+in the four degenerate cases: a dead antenna (r11 = 0), identical antennas
+(the second pivot is clamped at delta), zero noise (delta = 2) and a strong
+interferer (r saturates at 4095 and l10 at 13 bits).
+
+The loading has a price in rejection. Since delta is about
+(r00 + r11) / 128 or more, the eigenvalues of the loaded matrix differ by a factor of
+at most about 129. The whitening can therefore attenuate the interferer's
+direction by no more than about 21 dB relative to the loading. An interferer
+30 to 40 dB above the noise is left about 21 dB below its own level rather
+than pushed down to the noise. This is an estimate from the formula and has
+not been measured. The floor of 2 sets the loading when r00 + r11 is below
+256. It is equal to 512 LSB² of residual power per antenna (about 23 LSB rms),
+so below that level the loading and not the noise limits the rejection.
+
+Whitening and the reference table
+---------------------------------
+
+A pair (y0, y1) is whitened at full precision. Products are complex, and the
+shift applies to each part::
+
+    u  = y1 - ((l10 * y0) >> 10)
+    z0 = y0 * g0
+    z1 = u  * g1
+
+The ten taps are whitened the same way. The table shift is the smallest s for
+which ``peak >> s`` is below 256, where peak is the largest of the sums of
+\|re\| and of \|im\| over the five whitened taps of each antenna. The taps are
+then shifted right by s. For each antenna the table holds eight base entries
+(taps 0 to 3 with symbol 0 at +1 and symbols 1 to 3 taken from the index, msb
+first, 1 meaning -1) and the shifted tap 4, each as 10-bit real and
+imaginary parts. A trellis sample is ``sat(z >> s, 10)`` per part.
+
+Trellis
+-------
+
+The state holds the last three bits (x, b1, b2), with x the newest in state
+bit 2. A branch from predecessor (b1, b2, b3) with input x has the pattern
+(x, b1, b2, b3, f), where f is the decision that the predecessor stored in the
+previous step. For x = 0 the reference for antenna a is the base entry at
+index (b1, b2, b3), and for x = 1 it is the entry at index ^ 7, negated. Tap 4
+is then added for f = 0 and subtracted for f = 1. The branch metric is::
+
+    bm = min(4095, (sum over both antennas of |z - ref|²) >> 4)
+
+Path metrics are 16-bit and wrap. A metric a is less than b when
+(a - b) mod 2^16 is at least 2^15. At step 0 state 0 starts at 0 and every
+other state at 4096, and every stored decision is 0. Step k (0 to 147) reads
+trellis sample w + k. The decision of a state is 1 only when the candidate
+through b3 = 1 is strictly less. The reliability is
+``min(63, |a - b| >> 6)`` of the two candidates, with the difference taken
+as a signed 16-bit value.
+
+Traceback and soft bits
+-----------------------
+
+Traceback starts in state 0 at step 147, since the tail bits are 0. At each
+step down to step 6 it reads the state's decision d and reliability r, which
+belong to bit step - 3, and moves to state ``((state & 3) << 1) | d``. The
+soft bit is::
+
+    m    = r >> 1
+    soft = m            for d = 0
+    soft = -(m + 1)     for d = 1
+
+The sign bit of the six-bit value is the hard decision, so a zero reliability
+still gives the hard bit. Bits 3 to 144 are decided, and the 116 soft bits are
+taken from them in the order given above.
+
+SNR code
+--------
+
+The SNR code is 8 codes per factor of two in power, taken from the averaged
+record::
+
+    snr = sat_u((pwr >> 3) - log2q(r00 + r11) - 64, 8)
+
+
+Memories
+========
+
+=====================  ====================================  ==========================================  ================  ================
+Instances              Macro                                 Contents                                    Port 0 (write)    Port 1 (read)
+=====================  ====================================  ==========================================  ================  ================
+u_smp0, u_smp1         sky130_sram_2kbyte_1rw1r_32x512_8     samples of antenna 0 and 1, two bursts      ingress           front end, whitener
+u_srv0, u_srv1         sky130_sram_2kbyte_1rw1r_32x512_8     states 0 to 3 and 4 to 7, two bursts        ACS               traceback
+u_sta0, u_sta1         sky130_sram_1kbyte_1rw1r_32x256_8     one record word each per context            combiner          combiner
+=====================  ====================================  ==========================================  ================  ================
+
+Word formats:
+
+- Sample: address {half, n}, with the half in address bit 8. Bits 11:0 hold I,
+  bits 23:12 hold Q and bits 31:24 are 0.
+- Survivor: address {half, step}, step 0 to 147. State s sits in bits
+  7(s mod 4) + 6 to 7(s mod 4), with the decision in the lowest bit and the
+  reliability above it. Bits 31:28 are 0.
+- Statistics: address = context, packed as in the table of section
+  *Context statistics*.
+
+Each wrapper registers every input, so macro inputs come straight from flops.
+Every address and write-mask bit is stored inverted and drives its macro pin
+through its own ``sky130_fd_sc_hd__clkinv_8`` (``u_addr0_inv_<bit>``,
+``u_addr1_inv_<bit>``, ``u_wmask0_inv_<bit>``), which the flow places at the
+pin and keeps. The macro instance is ``u_macro``. Read data leaves the macro
+after the falling edge and lands in a capture register in the wrapper with no
+logic in front of it. A read presented in cycle t shows its word in cycle
+t + 3 and holds it until the next read. A write presented in cycle t is in the
+array after cycle t + 2.
+
+The statistics memory is not reset. After a core reset the combiner writes 0
+(valid = 0) to all 256 addresses of both macros, one per cycle, before
+``rx_ready`` may rise. The first burst of an invalid context loads its record
+instead of averaging it.
+
+No cycle reads and writes one address through both ports, since the macro
+gives no defined read data in that case. The rule holds by construction:
+
+- The sequencer gives the ingress only a sample half that the trellis has
+  finished reading, and the front end and whitener read only the other half.
+  Write and read addresses therefore differ in bit 8.
+- The ACS writes one survivor half and traceback reads only the other, which
+  it owns until its last read.
+- The combiner handles one burst at a time. It reads its context, computes,
+  and writes the record back before its ``done``, and the next burst's read
+  comes at least a trellis time later. The clear after reset only writes.
+
+
+Cycle schedule
+==============
+
+A burst passes three stages, which overlap across bursts:
+
+1. The ingress writes burst n + 1 into the free half of both sample memories.
+2. Equalization runs on burst n. The front end (estimator and combiner) reads
+   the midamble region, and then the trellis reads 148 samples through the
+   whitener and writes one survivor half.
+3. Traceback reads the other survivor half of burst n - 1 backwards and
+   streams its soft bits.
+
+The sequencer owns the halves. A sample half is freed when the trellis has
+read its last sample, and a survivor half when traceback has read its last
+step. Equalization of burst n + 1 starts as soon as burst n's trellis is done,
+burst n + 1 is complete in its sample half and a survivor half is free. The
+burst interval is therefore the equalization time, front end plus trellis.
+
+The front end has a budget of 900 cycles from start to ``done``. Its phases
+are listed below, and their counts will be filled from the RTL.
+
+=========================  ============  =====================================================  =====================
+Phase                      Unit          Work                                                   Cycles
+=========================  ============  =====================================================  =====================
+Correlation                eq_chest      read samples 66 to 93, 13 lags x 16 products           to be filled from RTL
+Window and taps            eq_chest      9 window energies, window rule, tap selection          to be filled from RTL
+Statistics read            eq_irc        two record words of the context                        to be filled from RTL
+Residual covariance        eq_irc        16 samples from w + 68, five taps each                 to be filled from RTL
+Averaging and write-back   eq_irc        restart rule, averaging, record write                  to be filled from RTL
+Factor                     eq_irc        delta, l10, cross term, two pivots, two square roots   to be filled from RTL
+Tap whitening and table    eq_irc        ten taps, table shift, base entries, tap 4, SNR        to be filled from RTL
+Total                                                                                           at most 900
+=========================  ============  =====================================================  =====================
+
+The trellis takes 148 steps of 16 / ``BMU_COUNT`` cycles plus 40 cycles for
+the sample read latency, the whitener and BMU pipelines and the last survivor
+write, which gives 148 x 16 / ``BMU_COUNT`` + 40 cycles.
+
+The requirement is one burst every 1,600 cycles, sustained. Twenty-four
+carriers need one burst every 1,875 cycles (a 4.615 ms frame is 360,000
+cycles at 78 MHz, divided among 24 x 8 = 192 bursts).
+
+=============  ==================  =======  ================  ==================  ==================
+BMU_COUNT      Cycles per step     Trellis  Burst interval    Margin to 1,600     Margin to 1,875
+=============  ==================  =======  ================  ==================  ==================
+4              4                   632      1,532             68                  343
+8              2                   336      1,236             364                 639
+16             1                   188      1,088             512                 787
+=============  ==================  =======  ================  ==================  ==================
+
+The margin at 4 is only 68 cycles and rests on the front end's 900, which is
+why its phase counts must be filled from the RTL before ``BMU_COUNT`` is
+fixed. Traceback and the 15 output beats take at most 400 cycles with the
+decoder ready, well inside any interval. The testbench measures the interval
+in its sustained run as the mean distance between consecutive ``sb_last``
+beats, with the router always valid and the decoder always ready, and prints
+``FIGURE burst_interval_cycles N``. The specification's goal is at most
+1,600.
+
+
+Burst descriptors
+=================
+
+When the ingress accepts the first beat of a burst, it copies into that
+burst's descriptor every configuration field that a later stage needs: the
+carrier and slot (and so the context), the training code selected by
+``rx_tsc``, ENABLE, IRC_ENABLE, AVG_ENABLE, COV_SHIFT and POWER_SHIFT. Every
+stage uses its own burst's copy, so a configuration change never reaches a
+burst that has already started.
+
+There are six descriptors, one for each place that can hold a live burst:
+
+- one for each sample half (2),
+- one for each survivor half (2),
+- one for the output buffer,
+- one for a first beat that waits in the skid buffer.
+
+Six are needed when the decoder stalls. The output buffer then holds burst
+n - 2, traceback cannot start on burst n - 1, so both survivor halves stay
+full (n - 1 and n), both sample halves fill (n + 1 and n + 2), and the skid
+buffer can still take the first beat of n + 3. Fewer descriptors would make a
+stage read a copy that a newer burst has overwritten.
+
+
+Clocks and modes
+================
+
+=======  ==================  =======  ================================================
+Clock    func                shift    Domain
+=======  ==================  =======  ================================================
+clk      12.82 ns (78 MHz)   50 ns    every unit but the register file
+pclk     25.0 ns (40 MHz)    50 ns    ``eq_apb`` and the APB side of ``eq_cdc``
+=======  ==================  =======  ================================================
+
+The two clocks are asynchronous. In mode ``func`` both run as above with
+``scan_en`` = 0 and ``scan_mode`` = 0. In mode ``shift`` both clock ports
+carry the 20 MHz scan clock (50 ns), ``scan_mode`` = 1, and ``scan_en`` is
+left free so that shift and capture paths are both timed.
+
+Every flop is a scan flop. There are eight chains on ``scan_in[7:0]`` and
+``scan_out[7:0]``, one for the ``pclk`` flops and seven balanced ones for
+``clk``. A chain never mixes clocks, so no lockup latch is needed, which
+matters because the cell list removes every latch but the clock gate.
+
+Clock gates are ``sky130_fd_sc_hd__sdlclkp_2`` behind ``eq_clock_gate``, with
+the test enable on ``scan_en``. The sequencer gates four groups: the
+estimator, the combiner, the trellis (whitener, BMU array and ACS) and
+traceback. Each enable is registered and is high from the cycle of the
+group's start pulse for as long as the group is busy.
+
+
+Resets
+======
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each
+asserts asynchronously and releases through an ``eq_reset_sync`` in its own
+clock. With ``scan_mode`` = 1 the synchronizers are bypassed and the port
+drives the reset. Flops reset asynchronously to 0 or 1, or have no reset when
+they are always written before use.
+
+========  ==========================================  ====================================================================
+Reset     Minimum low time, both clocks running       Reason
+========  ==========================================  ====================================================================
+rst_n     8 clk cycles and 4 pclk cycles              The register file needs 3 pclk cycles to see the level through its synchronizer and one more to clear its handshake flops. 8 clk cycles (102.6 ns) cover the clk-side synchronizers twice over and exceed 4 pclk cycles (100 ns) at the func frequencies.
+presetn   6 pclk cycles                               The delayed clear of the configuration bus comes 3 pclk cycles after assertion and acts in the next one. The core blocks its staging copy within 3 clk cycles (38.5 ns), well before that. Two cycles are margin.
+========  ==========================================  ====================================================================
+
+Each reset is also brought into the other domain as a level through an
+``eq_sync``, so that no flop of the running domain changes asynchronously
+beside running logic.
+
+``rst_n`` alone clears the buffers, descriptors, counters and the staging set
+(to reset values). Bursts in flight are lost, and an output burst can be cut.
+After release the combiner clears the statistics (256 cycles). The register
+file, which kept its values, sees the core ready through its synchronizer and
+sends one full transfer. ``rx_ready`` rises only after that transfer has been
+copied, so the first burst after a core reset runs on the register file's
+values.
+
+``presetn`` alone returns the register file to its reset values, while the
+core keeps running on its staging set. In the core the synchronized level
+blocks staging copies and clears the request synchronizer and the acknowledge
+synchronously. The register file clears its configuration registers and its
+request 3 ``pclk`` cycles after assertion, through a short shift chain of
+``presetn``, so the core has already blocked the copy when the bus changes.
+After release the register file sends one full transfer of its reset values.
+Bursts accepted before that transfer keep their descriptors.
+
+
+Configuration transfer
+======================
+
+The configuration (CTRL 3 bits, AVERAGING 6 bits, TSC0 to TSC7 208 bits)
+crosses from ``pclk`` to ``clk`` as one qualified four-phase handshake that
+never waits on the burst flow:
+
+1. The register file holds the bus stable and raises ``config_request``.
+2. The core sees the request through an ``eq_sync``, copies the bus into its
+   staging set in the next cycle, and raises ``config_ack``.
+3. The register file sees the acknowledge and drops the request.
+4. The core sees the request fall and drops the acknowledge.
+5. The register file sees the acknowledge low and is idle.
+
+The bus stays stable from step 1 until step 5. A transfer starts when one is
+needed (after any write to CTRL, AVERAGING or a TSC register, and once after
+each reset of either side), the handshake is idle and the core reports its
+statistics cleared. No transfer starts while the core is in reset, so an APB
+write never waits on the core's reset. When the register file sees the core in reset it aborts the transfer, which
+releases a held write, and marks a full transfer as needed.
+
+The bound on a transfer follows from the worst case of each step.
+
+======================================================  ============
+Step                                                    Worst case
+======================================================  ============
+request seen in the core                                3 clk
+copy and acknowledge                                    1 clk
+acknowledge seen in the register file                   3 pclk
+request dropped                                         1 pclk
+request low seen in the core                            3 clk
+acknowledge dropped                                     1 clk
+acknowledge low seen, idle                              3 pclk
+Total                                                   8 clk + 7 pclk = 277.6 ns (11.1 pclk)
+======================================================  ============
+
+We set the bound at 16 ``pclk`` cycles (400 ns), which leaves about five
+cycles for the start decision and for the held write to complete. An APB
+write to a configuration register therefore waits at most one transfer.
+
+Status (the four counters and CORE_READY) crosses the other way with the same
+handshake, repeated without pause. The core loads a snapshot register when it
+sees the request, and the register file copies the snapshot when it sees the
+acknowledge. The snapshot register has no reset and is only loaded by the
+handshake, so a core reset never changes it while the register file copies
+it. A change waits at most one round for the next snapshot and one more for
+the copy, so a counter read is at most 32 ``pclk`` cycles (800 ns) old, inside
+the 1 us that the register map promises.
+
+Every crossing path is bounded by ``set_max_delay`` of 10 ns.
+
+
+Floorplan
+=========
+
+Utilization is the area of standard cells, tap cells and macros over the core
+area, as the flow's ``CORE_UTILIZATION`` and the sign-off figure count it. It
+is 45% after global placement at RTL freeze. The outline follows:
+
+- Macros: four 683.1 x 416.54 um and two 479.78 x 397.5 um, 1.52 mm².
+- Standard cells: about 0.50 mm² at 38,000 cells.
+- Core: (0.50 + 1.52) / 0.45 = 4.49 mm². At 1.5:1 with the west edge long this
+  is about 1,730 um wide and 2,595 um tall.
+- Die: about 1,760 x 2,640 um with the core margin.
+
+The die is an estimate until RTL freeze, when it is recomputed from the
+measured cell area.
+
+We read 45% this way on purpose. Read as cell density in the area that the
+macros leave, it would give a core of 2.63 mm² (1,324 x 1,986 um) in which the
+macros take 58%. Two 2 KB macros side by side with a channel need 1,426 um
+and do not fit across it, and one column of all six needs 2,761 um and does
+not fit along it. Every arrangement that remains splits the logic into
+fragments away from the west pins. The utilization script states the
+definition and reports both figures.
+
+::
+
+     north edge (west half): clk rst_n pclk presetn apb_* scan_*
+   +---------------------------------------------------------------+
+   | register file, CDC, sequencer, traceback, soft output         |
+   |       +-----------------+ 60 +-----------------+              |
+   | sb_*  |     u_srv0      |    |     u_srv1      |  din0 south  |
+   |       +-----------------+    +-----------------+              |
+   |   front end, whitener, reference table, BMU array, ACS        |
+   |       +-----------------+    +-----------------+              |
+   | rx_*  |     u_smp0      |    |     u_smp1      |  dout1 north |
+   |       +-----------------+    +-----------------+              |
+   |       ingress               +--------+ 60 +--------+          |
+   |                             | u_sta0 |    | u_sta1 |          |
+   |                             +--------+    +--------+          |
+   |                                 60 um to the boundary         |
+   +---------------------------------------------------------------+
+     west edge: rx_* south half, sb_* north half
+
+Every macro is placed in R0. In R0 port 0's data and mask pins are on the
+south edge and its address and controls on the west edge. Port 1's read data
+and clock are on the north edge, most of its address and its chip select on
+the east edge, and two to four address bits on the south edge. The floorplan
+script writes these edges beside the placement that serves them.
+
+- The sample pair sits below the trellis band with its read data facing up
+  into it, and the survivor pair above it with its write data facing down.
+  Samples flow up through the BMU array into the survivor memories and on to
+  traceback without crossing the pin fan-in.
+- The west strip beside the macro rows is about 150 um wide and holds the
+  port registers. The rows then leave 1,730 - (150 + 683.1 + 60 + 683.1) =
+  154 um east of them for the east-edge pins of ``u_smp1`` and ``u_srv1``. At
+  ``BMU_COUNT`` = 4 (about 0.40 mm² of cells) the core is about 1,690 um wide
+  and 110 um remain. We require at least 60 um.
+- Channels between macros are at least 60 um wide and carry soft blockages, so
+  that the placer does not fill them. Every macro edge with pins faces logic
+  or a channel.
+- The statistics pair has port 0's data and mask, ``clk0`` and part of
+  ``addr1`` on its south edge, so it stands at least 60 um off the south
+  boundary, with a channel on both sides.
+- Vertically the rows take 397.5 + 2 x 416.54 = 1,231 um. With the south
+  offset and one channel that leaves about 1,244 um of the core height for the
+  trellis band and the north band.
+
+Pins:
+
+- West edge, the long edge facing the router: the 134 pins of ``rx_*`` and
+  ``sb_*``, with ``rx_*`` in the southern half next to the ingress and
+  ``sb_*`` in the northern half next to the output. From south to north they
+  follow the port order of ``hull_eq`` (``rx_valid``, ``rx_ready``,
+  ``rx_last``, ``rx_i0``, ``rx_q0``, ``rx_i1``, ``rx_q1``, ``rx_carrier``,
+  ``rx_slot``, ``rx_tsc``, then ``sb_valid``, ``sb_ready``, ``sb_first``,
+  ``sb_last``, ``sb_soft``, ``sb_carrier``, ``sb_slot``, ``sb_timing``,
+  ``sb_snr``), each bus from bit 0 upward. This is the router's pin order. It
+  is written once in the committed pin-order file, which the flow reads and
+  the pin check holds the final layout to.
+- North edge, west half: the 103 pins of clocks, resets, ``apb_*`` and
+  ``scan_*``, in port order from west to east.
+
+Signals route on met1 to met4. The power grid uses met1 rails and met4 and
+met5 straps, with met5 over the macros joined to their met4 rings. The block's
+power pins are on met5. Static IR drop is at most 3% per rail, with 5 mW per
+macro (an estimate).
+
+
+Clocking
+========
+
+``clk`` enters at the north edge and is buffered down to the centre of the
+trellis band, where most of its sinks are, and the tree is built from there.
+The four clock gates sit with their groups, at the root of each group's
+subtree.
+
+``pclk`` serves only the register file and the APB side of ``eq_cdc``, which
+are placed in the north band next to the APB pins, so its tree stays small.
+
+In ``shift`` both clock ports carry the scan clock, and ``scan_en`` holds
+every gate open while the chains shift.
+
+
+Timing budgets
+==============
+
+Setup is met at ss, 1.60 V, 100 C with 5% OCV, and hold at ff, 1.95 V, -40 C.
+
+=====  ======  ===================  ===========
+Clock  Mode    Setup uncertainty    Hold
+=====  ======  ===================  ===========
+clk    func    0.4 ns               0.05 ns
+pclk   func    0.8 ns               0.05 ns
+=====  ======  ===================  ===========
+
+A ``clk`` cycle leaves 12.82 - 0.4 = 12.42 ns before derates, and we aim for
+10 ns of logic at placement.
+
+Port budgets are taken against the mean clock arrival at the port registers.
+Every input but ``sb_ready`` goes straight to a flop and every output comes
+straight from one.
+
+===========================  =====  ================  ==============================================
+Ports                        Clock  Outside delay     Left inside
+===========================  =====  ================  ==============================================
+rx_* inputs, sb_ready        clk    5.1 ns            12.82 - 0.4 - 5.1 = 7.32 ns less setup
+rx_ready, sb_* outputs       clk    5.8 ns            12.82 - 0.4 - 5.8 = 6.62 ns, clock to output
+apb_* inputs and outputs     pclk   11 ns             25 - 0.8 - 11 = 13.2 ns
+scan_*                       both   20% of period
+===========================  =====  ================  ==============================================
+
+Inputs are driven by a ``buf_4`` and the clock ports by a ``clkbuf_4``.
+Outputs drive 20 fF.
+
+``sb_ready`` is the one input with logic behind it. The block is the source on
+the soft-output stream, so ``sb_ready`` drives the output register's load
+enable in the same cycle. A registered ready would act a cycle late and lose
+or repeat a beat on a one-cycle stall. The path has 12.82 - 0.4 - 5.1 - 0.46
+= 6.86 ns, with 0.46 ns kept for the output register's setup, for a small
+buffer tree and a mux. ``rx_ready`` is registered and backed by a two-entry
+skid buffer, and the register port answers with one wait state.
+
+The macros' read data comes after the falling edge, so the sample-fetch and
+traceback read paths have half a period (6.41 ns) less the macro's delay and
+derate to reach their capture register. Nothing but wire sits in that path,
+and the wrapper is placed against the macro's data pins. The kit has typical
+Liberty only for both macros, so every macro timing figure is an estimate.
+
+The kit's macro Liberty puts a 0.04 ns slew limit on every address and
+write-mask pin (128 pins), and the timer cannot relax it. The ``clkinv_8`` at
+each pin meets it at ss into the pin's 6.9 fF and a short wire. A pin that a
+routed run shows cannot meet it is listed in the sign-off configuration with
+the measured slew as its reason.
+
+Each trellis step closes its add-compare-select in one cycle as a loop:
+path-metric register, fifth-symbol mux, add, compare, select, register. With
+the inverted-input AND-OR cells removed the compare is a plain subtractor, so
+the adders must be fast ones and not ripple chains. A hand estimate gives
+about 8.6 ns of cells at ss, against about 12.3 ns available. It closes only
+because the reliability update runs one cycle behind the compare.
+
+
+Cell list
+=========
+
+The fab's yield team approved a subset of ``sky130_fd_sc_hd``. The script
+``scripts/cells/approved_cells.py`` derives it from the installed kit at build
+time, by removal only, and writes it under ``build/``, so the kit's DRC and
+LVS decks still apply. It reads cell names from both the Liberty and the LEF,
+since tap and fill cells have no Liberty view, and classifies buffers and
+inverters by their Liberty function. It removes:
+
+- every ``_0`` and ``_1`` variant, except plain buffers and inverters
+  (delay and clock buffers included), the tie cell, taps, decaps and fills.
+  Flops and clock gates lose their ``_1``, so scan flops come from
+  ``sdfxtp_2`` and up and clock gates from ``sdlclkp_2`` and up,
+- ``xor3``, ``xnor3`` and ``mux4`` in every drive,
+- the inverted-input AND-OR and OR-AND families ``a21bo``, ``a21boi``,
+  ``a2bb2o``, ``a2bb2oi``, ``o21ba``, ``o21bai``, ``o2bb2a`` and ``o2bb2ai``,
+- flops with both set and reset, negative-edge flops, and every latch but the
+  clock gates.
+
+The script also keeps a few approved cells away from the tools (cells that
+need a second supply, probe cells and the spare-cell macro) and lists them
+with the reason. Synthesis, resizing, clock tree, hold repair, tie and fill
+all draw from the list. The stock platform maps clock gates to ``dlclkp_1``
+and latches to ``dlxtp_1``, so the flow uses its own maps. A check lists every
+cell master in each netlist and in the final GDS and fails on any removed
+cell, hold and fill cells included.
+
+
+Verification
+============
+
+The testbench passes only when every soft bit and metadata field equals the
+model's. It checks hard decisions against the transmitted bits exactly on
+noise-free bursts, and on noisy bursts it counts errors against a limit per
+condition that a model run sets. Its runs cover the sustained workload,
+decoder backpressure, each reset alone and together in mid-traffic, framing
+errors, configuration changes under traffic, each reset in each cycle of a
+configuration transfer with an access in the first cycle after it, the
+degenerate covariance cases (dead antenna, identical antennas, zero noise, a
+30 to 40 dB interferer) and register access. Project scripts cover scan shift
+through every chain, a four-state simulation with no unknown control output
+after reset, the cell list, pin sides and the west-edge order, utilization at
+freeze and the aspect ratio.
+
+
+Open figures
+============
+
+These figures are estimates or still to come:
+
+- the front end's phase counts, to be filled from the RTL,
+- the cell count and so ``BMU_COUNT``, from the first synthesis,
+- the core and die size, recomputed from the measured area at RTL freeze,
+- every macro timing figure, which rests on typical-only Liberty,
+- the macro power of 5 mW each used for IR drop,
+- the add-compare-select loop delay, a hand estimate until placement.
