@@ -1,0 +1,166 @@
+// Add-compare-select of the 8-state trellis with survivor writes.
+module eq_acs #(
+    parameter int BMU_COUNT = 8
+) (
+    input  logic                    clk,
+    input  logic                    rst_n,
+    input  logic                    start,
+    input  logic                    metric_valid,
+    input  logic [1:0]              metric_phase,
+    input  logic [BMU_COUNT*24-1:0] metrics,
+    output logic                    srv_write,
+    output logic [7:0]              srv_step,
+    output logic [31:0]             srv_write_data0,
+    output logic [31:0]             srv_write_data1,
+    output logic                    done
+);
+
+    localparam int STEP_CYCLES = 16 / BMU_COUNT;
+    localparam int GROUP = BMU_COUNT / 2;       // states per cycle
+    localparam logic [1:0] LAST_PHASE = 2'(STEP_CYCLES - 1);
+    localparam logic [15:0] METRIC_INIT = 16'd4096;
+    localparam logic [7:0] LAST_STEP = 8'd147;
+
+    logic [15:0] path_metric [8];
+    logic [7:0]  decision;
+    logic        step_end;
+
+    assign step_end = metric_valid && metric_phase == LAST_PHASE;
+
+    // ADD COMPARE SELECT
+    // The loop runs from path_metric through the fifth-symbol mux, the adders and the
+    // select back to path_metric in one cycle, so nothing else may be added to it.
+    logic [15:0] selected [GROUP];
+    logic        chosen [GROUP];
+    logic [15:0] difference [GROUP];
+
+    for (genvar slot = 0; slot < GROUP; slot++) begin : g_slot
+        logic [2:0]  pred0;
+        logic [2:0]  pred1;
+        logic [11:0] branch0;
+        logic [11:0] branch1;
+        logic [15:0] candidate0;
+        logic [15:0] candidate1;
+
+        if (GROUP == 2) begin : g_pair
+            assign pred0 = {metric_phase[0], 1'(slot), 1'b0};
+        end else begin : g_fixed
+            assign pred0 = {2'(slot), 1'b0};
+        end
+        assign pred1 = pred0 | 3'd1;
+
+        assign branch0 = decision[pred0] ? metrics[(2*slot)*24+12 +: 12] : metrics[(2*slot)*24 +: 12];
+        assign branch1 = decision[pred1] ? metrics[(2*slot+1)*24+12 +: 12] : metrics[(2*slot+1)*24 +: 12];
+        assign candidate0 = path_metric[pred0] + 16'(branch0);
+        assign candidate1 = path_metric[pred1] + 16'(branch1);
+        assign difference[slot] = candidate1 - candidate0;
+        assign chosen[slot] = difference[slot][15];
+        assign selected[slot] = chosen[slot] ? candidate1 : candidate0;
+    end
+
+    // STATE REGISTERS
+    // States of the earlier groups wait in a staging register so that every group of a
+    // step reads the metrics of the previous step.
+    for (genvar state = 0; state < 8; state++) begin : g_state
+        localparam int STATE_GROUP = state / GROUP;
+        localparam int SLOT = state % GROUP;
+
+        logic [15:0] metric_q;
+        logic        decision_q;
+
+        if (STATE_GROUP == STEP_CYCLES - 1) begin : g_direct
+            // The step end is tested first so that the select meets a single mux.
+            always_ff @(posedge clk) begin
+                if (step_end) begin
+                    metric_q <= selected[SLOT];
+                    decision_q <= chosen[SLOT];
+                end else if (start) begin
+                    metric_q <= state == 0 ? 16'd0 : METRIC_INIT;
+                    decision_q <= 1'b0;
+                end
+            end
+        end else begin : g_staged
+            logic [15:0] metric_stage;
+            logic        decision_stage;
+
+            always_ff @(posedge clk) begin
+                if (metric_valid && metric_phase == 2'(STATE_GROUP)) begin
+                    metric_stage <= selected[SLOT];
+                    decision_stage <= chosen[SLOT];
+                end
+            end
+
+            always_ff @(posedge clk) begin
+                if (step_end) begin
+                    metric_q <= metric_stage;
+                    decision_q <= decision_stage;
+                end else if (start) begin
+                    metric_q <= state == 0 ? 16'd0 : METRIC_INIT;
+                    decision_q <= 1'b0;
+                end
+            end
+        end
+
+        assign path_metric[state] = metric_q;
+        assign decision[state] = decision_q;
+    end
+
+    // RELIABILITIES
+    logic        compare_valid;
+    logic [1:0]  compare_phase;
+    logic [15:0] difference_q [GROUP];
+    logic [6:0]  survivor [8];          // reliability in 6:1, decision in 0
+
+    always_ff @(posedge clk) begin
+        compare_phase <= metric_phase;
+        for (int slot = 0; slot < GROUP; slot++) begin
+            difference_q[slot] <= difference[slot];
+        end
+    end
+
+    for (genvar state = 0; state < 8; state++) begin : g_survivor
+        localparam int STATE_GROUP = state / GROUP;
+        localparam int SLOT = state % GROUP;
+
+        logic [16:0] magnitude;
+        logic [5:0]  reliability;
+
+        assign magnitude = difference_q[SLOT][15] ? 17'h10000 - 17'(difference_q[SLOT]) : 17'(difference_q[SLOT]);
+        assign reliability = magnitude[16:12] != 5'h0 ? 6'h3f : magnitude[11:6];
+
+        always_ff @(posedge clk) begin
+            if (compare_valid && compare_phase == 2'(STATE_GROUP)) begin
+                survivor[state] <= {reliability, difference_q[SLOT][15]};
+            end
+        end
+    end
+
+    // SURVIVOR WRITE
+    logic last_write;
+    logic done_delay;
+
+    assign srv_write_data0 = {4'h0, survivor[3], survivor[2], survivor[1], survivor[0]};
+    assign srv_write_data1 = {4'h0, survivor[7], survivor[6], survivor[5], survivor[4]};
+    assign last_write = srv_write && srv_step == LAST_STEP;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            compare_valid <= 1'b0;
+            srv_write <= 1'b0;
+            srv_step <= '0;
+            done_delay <= 1'b0;
+            done <= 1'b0;
+        end else begin
+            compare_valid <= metric_valid;
+            srv_write <= compare_valid && compare_phase == LAST_PHASE;
+            if (start) begin
+                srv_step <= '0;
+            end else if (srv_write) begin
+                srv_step <= srv_step + 8'd1;
+            end
+            done_delay <= last_write;
+            done <= done_delay;
+        end
+    end
+
+endmodule
