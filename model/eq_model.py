@@ -193,7 +193,8 @@ def unpack_record(word0, word1):
 
 
 def average(old, new, shift):
-    return old + ((new - old) >> shift)
+    # rounded, because a floor shift lets the average follow every fall and miss small rises
+    return old + ((new - old + ((1 << shift) >> 1)) >> shift)
 
 
 def update_record(old, measured, power_code, timing, avg_enable, cov_shift, power_shift):
