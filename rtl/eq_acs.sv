@@ -30,17 +30,19 @@ module eq_acs #(
     // ADD COMPARE SELECT
     // The loop runs from path_metric through the fifth-symbol mux, the adders and the
     // select back to path_metric in one cycle, so nothing else may be added to it.
-    logic [15:0] selected [GROUP];
+    // The difference is formed from the four operands directly, not from the candidates,
+    // so that synthesis builds one carry-save stage and a single adder for the compare.
+    logic [15:0] candidate0 [GROUP];
+    logic [15:0] candidate1 [GROUP];
     logic        chosen [GROUP];
     logic [15:0] difference [GROUP];
+    logic [7:0]  decision_n;            // inverted copy, drives the upper half of the muxes
 
     for (genvar slot = 0; slot < GROUP; slot++) begin : g_slot
         logic [2:0]  pred0;
         logic [2:0]  pred1;
         logic [11:0] branch0;
         logic [11:0] branch1;
-        logic [15:0] candidate0;
-        logic [15:0] candidate1;
 
         if (GROUP == 2) begin : g_pair
             assign pred0 = {metric_phase[0], 1'(slot), 1'b0};
@@ -49,43 +51,68 @@ module eq_acs #(
         end
         assign pred1 = pred0 | 3'd1;
 
-        assign branch0 = decision[pred0] ? metrics[(2*slot)*24+12 +: 12] : metrics[(2*slot)*24 +: 12];
-        assign branch1 = decision[pred1] ? metrics[(2*slot+1)*24+12 +: 12] : metrics[(2*slot+1)*24 +: 12];
-        assign candidate0 = path_metric[pred0] + 16'(branch0);
-        assign candidate1 = path_metric[pred1] + 16'(branch1);
-        assign difference[slot] = candidate1 - candidate0;
+        // Each half of a fifth-symbol mux has its own decision register to halve the fanout.
+        // The copies differ in polarity so that synthesis does not merge them.
+        assign branch0[5:0] = decision[pred0] ? metrics[(2*slot)*24+12 +: 6] : metrics[(2*slot)*24 +: 6];
+        assign branch0[11:6] = decision_n[pred0] ? metrics[(2*slot)*24+6 +: 6] : metrics[(2*slot)*24+18 +: 6];
+        assign branch1[5:0] = decision[pred1] ? metrics[(2*slot+1)*24+12 +: 6] : metrics[(2*slot+1)*24 +: 6];
+        assign branch1[11:6] = decision_n[pred1] ? metrics[(2*slot+1)*24+6 +: 6] : metrics[(2*slot+1)*24+18 +: 6];
+        assign candidate0[slot] = path_metric[pred0] + 16'(branch0);
+        assign candidate1[slot] = path_metric[pred1] + 16'(branch1);
+        assign difference[slot] = path_metric[pred1] - path_metric[pred0] + 16'(branch1) - 16'(branch0);
         assign chosen[slot] = difference[slot][15];
-        assign selected[slot] = chosen[slot] ? candidate1 : candidate0;
     end
 
     // STATE REGISTERS
     // States of the earlier groups wait in a staging register so that every group of a
-    // step reads the metrics of the previous step.
+    // step reads the metrics of the previous step. The load and start muxes act on the
+    // candidates, ahead of the select, to shorten the loop.
     for (genvar state = 0; state < 8; state++) begin : g_state
         localparam int STATE_GROUP = state / GROUP;
         localparam int SLOT = state % GROUP;
+        localparam logic [15:0] INIT = state == 0 ? 16'd0 : METRIC_INIT;
 
         logic [15:0] metric_q;
         logic        decision_q;
+        logic        decision_n_q;
+        logic [15:0] next0;
+        logic [15:0] next1;
 
         if (STATE_GROUP == STEP_CYCLES - 1) begin : g_direct
-            // The step end is tested first so that the select meets a single mux.
-            always_ff @(posedge clk) begin
+            always_comb begin
+                next0 = metric_q;
+                next1 = metric_q;
                 if (step_end) begin
-                    metric_q <= selected[SLOT];
-                    decision_q <= chosen[SLOT];
+                    next0 = candidate0[SLOT];
+                    next1 = candidate1[SLOT];
                 end else if (start) begin
-                    metric_q <= state == 0 ? 16'd0 : METRIC_INIT;
+                    next0 = INIT;
+                    next1 = INIT;
+                end
+            end
+
+            always_ff @(posedge clk) begin
+                metric_q <= chosen[SLOT] ? next1 : next0;
+                if (step_end) begin
+                    decision_q <= chosen[SLOT];
+                    decision_n_q <= !chosen[SLOT];
+                end else if (start) begin
                     decision_q <= 1'b0;
+                    decision_n_q <= 1'b1;
                 end
             end
         end else begin : g_staged
+            logic        load;
             logic [15:0] metric_stage;
             logic        decision_stage;
 
+            assign load = metric_valid && metric_phase == 2'(STATE_GROUP);
+            assign next0 = load ? candidate0[SLOT] : metric_stage;
+            assign next1 = load ? candidate1[SLOT] : metric_stage;
+
             always_ff @(posedge clk) begin
-                if (metric_valid && metric_phase == 2'(STATE_GROUP)) begin
-                    metric_stage <= selected[SLOT];
+                metric_stage <= chosen[SLOT] ? next1 : next0;
+                if (load) begin
                     decision_stage <= chosen[SLOT];
                 end
             end
@@ -94,15 +121,18 @@ module eq_acs #(
                 if (step_end) begin
                     metric_q <= metric_stage;
                     decision_q <= decision_stage;
+                    decision_n_q <= !decision_stage;
                 end else if (start) begin
-                    metric_q <= state == 0 ? 16'd0 : METRIC_INIT;
+                    metric_q <= INIT;
                     decision_q <= 1'b0;
+                    decision_n_q <= 1'b1;
                 end
             end
         end
 
         assign path_metric[state] = metric_q;
         assign decision[state] = decision_q;
+        assign decision_n[state] = decision_n_q;
     end
 
     // RELIABILITIES

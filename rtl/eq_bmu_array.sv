@@ -19,9 +19,21 @@ module eq_bmu_array #(
     // STEP SEQUENCE
     logic        issue_valid;
     logic [1:0]  issue_phase;
+    logic [1:0]  next_phase;
     logic        distance_valid;
     logic [1:0]  distance_phase;
+    logic        tree_valid;
+    logic [1:0]  tree_phase;
     logic [39:0] sample_q;
+
+    always_comb begin
+        next_phase = issue_phase + 2'd1;
+        if (sample_valid) begin
+            next_phase = '0;
+        end else if (issue_phase == LAST_PHASE) begin
+            next_phase = issue_phase;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -29,21 +41,23 @@ module eq_bmu_array #(
             issue_phase <= '0;
             distance_valid <= 1'b0;
             distance_phase <= '0;
+            tree_valid <= 1'b0;
+            tree_phase <= '0;
             metric_valid <= 1'b0;
             metric_phase <= '0;
         end else begin
             if (sample_valid) begin
                 issue_valid <= 1'b1;
-                issue_phase <= '0;
             end else if (issue_phase == LAST_PHASE) begin
                 issue_valid <= 1'b0;
-            end else begin
-                issue_phase <= issue_phase + 2'd1;
             end
+            issue_phase <= next_phase;
             distance_valid <= issue_valid;
             distance_phase <= issue_phase;
-            metric_valid <= distance_valid;
-            metric_phase <= distance_phase;
+            tree_valid <= distance_valid;
+            tree_phase <= distance_phase;
+            metric_valid <= tree_valid;
+            metric_phase <= tree_phase;
         end
     end
 
@@ -62,7 +76,7 @@ module eq_bmu_array #(
             .INDEX(unit)
         ) u_bmu (
             .clk(clk),
-            .phase(issue_phase),
+            .next_phase(next_phase),
             .sample(sample_q),
             .table_base(table_base),
             .table_tap4(table_tap4),

@@ -69,26 +69,20 @@ module eq_whiten #(
     end
 
     // VALID PIPELINE
-    logic [2:0] read_delay;
-    logic       product_valid;
-    logic       residual_valid;
-    logic       gain_valid;
+    // Read data arrives three cycles after smp_read, and the arithmetic below takes eight.
+    localparam int LATENCY = 11;
+
+    logic [LATENCY-1:0] valid_pipe;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_delay <= '0;
-            product_valid <= 1'b0;
-            residual_valid <= 1'b0;
-            gain_valid <= 1'b0;
-            sample_valid <= 1'b0;
+            valid_pipe <= '0;
         end else begin
-            read_delay <= {read_delay[1:0], smp_read};
-            product_valid <= read_delay[2];
-            residual_valid <= product_valid;
-            gain_valid <= residual_valid;
-            sample_valid <= gain_valid;
+            valid_pipe <= {valid_pipe[LATENCY-2:0], smp_read};
         end
     end
+
+    assign sample_valid = valid_pipe[LATENCY-1];
 
     // PRODUCTS WITH L10 AND GAIN0
     logic signed [11:0] y0_re;
@@ -97,55 +91,66 @@ module eq_whiten #(
     logic signed [24:0] cross_im_im;    // l10_im * y0_im
     logic signed [24:0] cross_re_im;    // l10_re * y0_im
     logic signed [24:0] cross_im_re;    // l10_im * y0_re
-    logic signed [26:0] z0_re;
-    logic signed [26:0] z0_im;
-    logic signed [11:0] y1_re;
-    logic signed [11:0] y1_im;
+    logic signed [27:0] z0_re;
+    logic signed [27:0] z0_im;
+    logic signed [15:0] gain0_signed;
 
     assign y0_re = smp_data0[11:0];
     assign y0_im = smp_data0[23:12];
+    assign gain0_signed = {1'b0, gain0};
+
+    eq_multiplier #(.A_WIDTH(12), .B_WIDTH(13)) u_cross_re_re (.clk(clk), .a(y0_re), .b(l10_re), .product(cross_re_re));
+    eq_multiplier #(.A_WIDTH(12), .B_WIDTH(13)) u_cross_im_im (.clk(clk), .a(y0_im), .b(l10_im), .product(cross_im_im));
+    eq_multiplier #(.A_WIDTH(12), .B_WIDTH(13)) u_cross_re_im (.clk(clk), .a(y0_im), .b(l10_re), .product(cross_re_im));
+    eq_multiplier #(.A_WIDTH(12), .B_WIDTH(13)) u_cross_im_re (.clk(clk), .a(y0_re), .b(l10_im), .product(cross_im_re));
+    eq_multiplier #(.A_WIDTH(12), .B_WIDTH(16)) u_z0_re (.clk(clk), .a(y0_re), .b(gain0_signed), .product(z0_re));
+    eq_multiplier #(.A_WIDTH(12), .B_WIDTH(16)) u_z0_im (.clk(clk), .a(y0_im), .b(gain0_signed), .product(z0_im));
+
+    // ANTENNA 1 DELAY
+    logic [23:0] y1_delay [3];
 
     always_ff @(posedge clk) begin
-        cross_re_re <= l10_re * y0_re;
-        cross_im_im <= l10_im * y0_im;
-        cross_re_im <= l10_re * y0_im;
-        cross_im_re <= l10_im * y0_re;
-        z0_re <= y0_re * signed'({1'b0, gain0});
-        z0_im <= y0_im * signed'({1'b0, gain0});
-        y1_re <= smp_data1[11:0];
-        y1_im <= smp_data1[23:12];
+        y1_delay[0] <= smp_data1[23:0];
+        y1_delay[1] <= y1_delay[0];
+        y1_delay[2] <= y1_delay[1];
     end
 
     // RESIDUAL OF ANTENNA 1
+    logic signed [11:0] y1_re;
+    logic signed [11:0] y1_im;
     logic signed [25:0] cross_re;
     logic signed [25:0] cross_im;
     logic signed [15:0] residual_re;
     logic signed [15:0] residual_im;
-    logic [19:0]        scaled0_residual;
+    logic [19:0]        scaled0 [4];
 
+    assign y1_re = y1_delay[2][11:0];
+    assign y1_im = y1_delay[2][23:12];
     assign cross_re = 26'(cross_re_re) - 26'(cross_im_im);
     assign cross_im = 26'(cross_re_im) + 26'(cross_im_re);
 
     always_ff @(posedge clk) begin
         residual_re <= 16'(y1_re) - 16'(cross_re >>> 10);
         residual_im <= 16'(y1_im) - 16'(cross_im >>> 10);
-        scaled0_residual <= {scale(32'(z0_im), table_shift), scale(32'(z0_re), table_shift)};
+        scaled0[0] <= {scale(32'(z0_im), table_shift), scale(32'(z0_re), table_shift)};
+        scaled0[1] <= scaled0[0];
+        scaled0[2] <= scaled0[1];
+        scaled0[3] <= scaled0[2];
     end
 
     // GAIN1 PRODUCTS
     logic signed [31:0] z1_re;
     logic signed [31:0] z1_im;
-    logic [19:0]        scaled0_gain;
+    logic signed [15:0] gain1_signed;
 
-    always_ff @(posedge clk) begin
-        z1_re <= residual_re * signed'({1'b0, gain1});
-        z1_im <= residual_im * signed'({1'b0, gain1});
-        scaled0_gain <= scaled0_residual;
-    end
+    assign gain1_signed = {1'b0, gain1};
+
+    eq_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) u_z1_re (.clk(clk), .a(residual_re), .b(gain1_signed), .product(z1_re));
+    eq_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) u_z1_im (.clk(clk), .a(residual_im), .b(gain1_signed), .product(z1_im));
 
     // OUTPUT REGISTER
     always_ff @(posedge clk) begin
-        sample <= {scale(z1_im, table_shift), scale(z1_re, table_shift), scaled0_gain};
+        sample <= {scale(z1_im, table_shift), scale(z1_re, table_shift), scaled0[3]};
     end
 
 endmodule

@@ -5,7 +5,7 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${OUT:-$root/build/trellis/unit}
 bursts=${BURSTS:-240}
 seed=${SEED:-1}
-rtl="$root/rtl/eq_whiten.sv $root/rtl/eq_bmu.sv $root/rtl/eq_bmu_array.sv $root/rtl/eq_acs.sv $root/rtl/eq_traceback.sv"
+rtl="$root/rtl/eq_multiplier.sv $root/rtl/eq_csa_tree.sv $root/rtl/eq_whiten.sv $root/rtl/eq_bmu.sv $root/rtl/eq_bmu_array.sv $root/rtl/eq_acs.sv $root/rtl/eq_traceback.sv"
 failed=0
 
 mkdir -p "$out"

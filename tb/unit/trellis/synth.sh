@@ -3,7 +3,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out_root=${OUT_ROOT:-$root/build/trellis/synth}
-export RTL="$root/rtl/eq_whiten.sv $root/rtl/eq_bmu.sv $root/rtl/eq_bmu_array.sv $root/rtl/eq_acs.sv $root/rtl/eq_traceback.sv"
+export RTL="$root/rtl/eq_multiplier.sv $root/rtl/eq_csa_tree.sv $root/rtl/eq_whiten.sv $root/rtl/eq_bmu.sv $root/rtl/eq_bmu_array.sv $root/rtl/eq_acs.sv $root/rtl/eq_traceback.sv"
 export LIBERTY=${LIBERTY:-$root/build/cells/sky130_fd_sc_hd__ss_100C_1v60.lib}
 if [ -f "$root/build/cells/dont_use.tcl" ]; then
     export DONT_USE=${DONT_USE:-$root/build/cells/dont_use.tcl}

@@ -35,10 +35,11 @@ opt
 setundef -zero
 set abc_target_ps [expr {[info exists ::env(ABC_TARGET)] ? $::env(ABC_TARGET) : 9000}]
 # Sizing inside ABC stands in for the resizer, which these unit runs do not have.
-# The ACS uses the older mapper because the stock one turns the prefix adders of
-# its loop into ripple chains of maj3 cells, about 1.2 ns over at ss.
+# The older mapper is the default because the stock one turns prefix adders into
+# ripple chains of maj3 cells, which the ACS loop and the multipliers cannot afford.
 set sizing "buffer,-p;upsize,-D,$abc_target_ps;dnsize,-D,$abc_target_ps;stime,-p"
-if {$top eq "eq_acs"} {
+set mapper [expr {[info exists ::env(ABC_MAPPER)] ? $::env(ABC_MAPPER) : "map"}]
+if {$mapper eq "map"} {
     set script "+strash;dch;map,-D,$abc_target_ps;$sizing"
 } else {
     set script "+strash;&get,-n;&fraig,-x;&put;scorr;dc2;dretime;strash;&get,-n;&dch,-f;&nf,-D,$abc_target_ps;&put;$sizing"
