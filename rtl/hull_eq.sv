@@ -1,6 +1,6 @@
 // Two-antenna GMSK burst equalizer, top level.
 module hull_eq #(
-    parameter int BMU_COUNT = 8
+    parameter int BMU_COUNT = 4
 ) (
     // CLOCKS AND RESETS
     input  logic        clk,
