@@ -63,10 +63,29 @@ module eq_acs #(
         assign chosen[slot] = difference[slot][15];
     end
 
+    // SELECT CHAIN
+    // Every slot shifts its selected metric and decision into a plain chain each cycle.
+    // Without an enable, the loop of the staged groups ends in the select mux alone. At the
+    // last phase of a step, group g of that step sits at position STEP_CYCLES - 2 - g.
+    localparam int CHAIN_LENGTH = STEP_CYCLES > 1 ? STEP_CYCLES - 1 : 1;
+
+    logic [15:0] metric_chain [GROUP][CHAIN_LENGTH];
+    logic        decision_chain [GROUP][CHAIN_LENGTH];
+
+    if (STEP_CYCLES > 1) begin : g_chain
+        for (genvar slot = 0; slot < GROUP; slot++) begin : g_slot
+            always_ff @(posedge clk) begin
+                metric_chain[slot][0] <= chosen[slot] ? candidate1[slot] : candidate0[slot];
+                decision_chain[slot][0] <= chosen[slot];
+                for (int position = 1; position < CHAIN_LENGTH; position++) begin
+                    metric_chain[slot][position] <= metric_chain[slot][position-1];
+                    decision_chain[slot][position] <= decision_chain[slot][position-1];
+                end
+            end
+        end
+    end
+
     // STATE REGISTERS
-    // States of the earlier groups wait in a staging register so that every group of a
-    // step reads the metrics of the previous step. The load and start muxes act on the
-    // candidates, ahead of the select, to shorten the loop.
     for (genvar state = 0; state < 8; state++) begin : g_state
         localparam int STATE_GROUP = state / GROUP;
         localparam int SLOT = state % GROUP;
@@ -75,10 +94,11 @@ module eq_acs #(
         logic [15:0] metric_q;
         logic        decision_q;
         logic        decision_n_q;
-        logic [15:0] next0;
-        logic [15:0] next1;
 
         if (STATE_GROUP == STEP_CYCLES - 1) begin : g_direct
+            logic [15:0] next0;
+            logic [15:0] next1;
+
             always_comb begin
                 next0 = metric_q;
                 next1 = metric_q;
@@ -102,26 +122,13 @@ module eq_acs #(
                 end
             end
         end else begin : g_staged
-            logic        load;
-            logic [15:0] metric_stage;
-            logic        decision_stage;
-
-            assign load = metric_valid && metric_phase == 2'(STATE_GROUP);
-            assign next0 = load ? candidate0[SLOT] : metric_stage;
-            assign next1 = load ? candidate1[SLOT] : metric_stage;
-
-            always_ff @(posedge clk) begin
-                metric_stage <= chosen[SLOT] ? next1 : next0;
-                if (load) begin
-                    decision_stage <= chosen[SLOT];
-                end
-            end
+            localparam int POSITION = STEP_CYCLES - 2 - STATE_GROUP;
 
             always_ff @(posedge clk) begin
                 if (step_end) begin
-                    metric_q <= metric_stage;
-                    decision_q <= decision_stage;
-                    decision_n_q <= !decision_stage;
+                    metric_q <= metric_chain[SLOT][POSITION];
+                    decision_q <= decision_chain[SLOT][POSITION];
+                    decision_n_q <= !decision_chain[SLOT][POSITION];
                 end else if (start) begin
                     metric_q <= INIT;
                     decision_q <= 1'b0;
