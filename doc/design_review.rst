@@ -10,11 +10,14 @@ from the first pass, and R1 to R4 from a second pass over the fixed plan.
 Every finding is fixed in *hull_eq specification* and has a testbench run or
 flow run that covers it.
 
-Results stay "not run yet" until the covering run has been made.
+The results are those of the ten testbench runs at commit 38f6212, made with
+``signoff run --only design,bench`` (14 of 14 design items and 14 of 14 bench
+items passed). A row stays "not run yet" until its covering run has been
+made. None of the flow's checks past placement has run yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 27 22 8
+   :widths: 5 28 7 25 22 13
 
    * - Id
      - Failing case
@@ -29,18 +32,19 @@ Results stay "not run yet" until the covering run has been made.
      - high
      - The ingress derotates by beat index before the write, so the front end
        and the trellis both read derotated samples.
-     - bench runs on multipath bursts at every timing offset, bit-exact
-       against the model
-     - not run yet
+     - cases run: the codes_timing file, every training code at every timing
+       offset on four channel profiles, bit-exact against the model
+     - passes
    * - O2
      - A single shadow set under sustained traffic. An averaging constant
        copied mid-stream was used by one burst already in equalization and by
        the next, and waiting for no pending burst never ends.
      - medium
      - The ingress copies every configuration field into the burst's
-       descriptor at its first beat, and each stage uses that copy.
-     - bench run with configuration changes under sustained traffic
-     - not run yet
+       descriptor after its first beat, and each stage uses that copy.
+     - config run: configuration and training-code changes under sustained
+       traffic
+     - passes
    * - O3
      - The testbench checked every hard decision against the transmitted
        bits, so a correct equalizer failed on noisy bursts.
@@ -48,8 +52,8 @@ Results stay "not run yet" until the covering run has been made.
      - A run passes when every output equals the model's. Transmitted bits
        are checked exactly on noise-free bursts and as an error count under a
        limit set by a model run on noisy ones.
-     - pass rule of every bench run
-     - not run yet
+     - pass rule of every testbench run
+     - all ten runs pass
    * - L1
      - ``presetn`` alone after a completed transfer. The request and the
        register file's acknowledge synchronizer restart at 0, the next toggle
@@ -59,9 +63,10 @@ Results stay "not run yet" until the covering run has been made.
      - Each reset is synchronized into the other domain and clears the
        request, the acknowledge and their synchronizers. Once both sides are
        out of reset and the core is ready, one full transfer is sent.
-     - bench run with ``presetn`` in each cycle of a transfer, an access in
-       the first cycle after it, and a read-back of every field
-     - not run yet
+     - reset_apb and reset_both runs: the reset in each ``pclk`` cycle of a
+       transfer, an access in the first cycle after it, and a read-back of
+       every field
+     - passes
    * - L2
      - The core acknowledged only between bursts. Configuring with ``rst_n``
        held hangs the bus, and under traffic a write waits up to 155 beats, or
@@ -70,9 +75,9 @@ Results stay "not run yet" until the covering run has been made.
      - The core copies into a staging set within three cycles in any phase.
        A write waits only for a running transfer, at most 16 ``pclk``
        cycles, and no transfer starts while the core is in reset.
-     - bench run that configures with ``rst_n`` held, releases it and checks
-       every field
-     - not run yet
+     - config_held run: every register written with ``rst_n`` held, then
+       released, and every field checked in the bursts that follow
+     - passes, slowest held write 7 to 8 ``pclk`` cycles in all runs
    * - L3
      - A dead antenna gives a second Cholesky pivot of 0, and identical
        antennas give 0 or -1 LSB. A 30 to 40 dB interferer can round the pivot
@@ -81,9 +86,9 @@ Results stay "not run yet" until the covering run has been made.
      - Diagonal loading by delta = max(2, (r00 + r11) >> 7), a clamp of the
        second pivot at delta, and saturated reciprocals and SNR. The loss in
        rejection is stated.
-     - bench cases with a dead antenna, identical antennas, zero noise and a
-       30 to 40 dB interferer
-     - not run yet
+     - cases run: the degenerate file, with a dead antenna, identical
+       antennas, zero noise and a 30 and a 40 dB interferer
+     - passes
    * - L4
      - A core reset at beat 7 of an output burst drops ``sb_valid`` with no
        ``sb_last``. A decoder that frames on ``sb_last`` merges the rest with
@@ -92,9 +97,9 @@ Results stay "not run yet" until the covering run has been made.
      - New port ``sb_first``. The decoder drops a burst whose ``sb_last`` has
        not come before the next ``sb_first``. The beat that can be lost at
        reset assertion is stated.
-     - bench run with a core reset in mid-output and a decoder model that
-       frames on ``sb_first``
-     - not run yet
+     - reset_core and reset_both runs: core resets in mid-output, with the
+       testbench's decoder framing on ``sb_first``
+     - passes
    * - B1
      - A 250 um west strip beside two 683.1 um macros and a 60 um channel left
        54 um east of the rows, and 10 to 37 um at ``BMU_COUNT`` = 4. The
@@ -124,9 +129,9 @@ Results stay "not run yet" until the covering run has been made.
      - ``sb_ready`` drives the output register's load enable in the same
        cycle, with a budget of 6.86 ns. ``rx_ready`` is registered with a
        two-entry skid buffer, and APB uses one wait state.
-     - bench backpressure run with ``sb_ready`` random and toggling every
-       cycle, and placed timing of that path
-     - not run yet
+     - backpressure run with a random ``sb_ready``, and placed timing of that
+       path
+     - backpressure run passes, placed timing not run yet
    * - B4
      - The SDC cannot relax the macros' 0.04 ns slew limit on the 128 address
        and write-mask pins, since the timer keeps the tighter limit.
@@ -144,36 +149,47 @@ Results stay "not run yet" until the covering run has been made.
      - The cell-list script also reads the LEF names and keeps tap, fill and
        decap cells explicitly.
      - cell-list check, seen to fail once on a bad input, and DRC after fill
-     - not run yet
+     - the check passed on the synthesized and placed netlists and the placed
+       DEF of a flow run through placement. The bad-input case and DRC after
+       fill have not run yet.
    * - R1
      - Three descriptors are not enough when the decoder stalls. Bursts then
        wait in the output buffer, both survivor halves, both sample halves and
        the skid buffer, and a stage reads a descriptor that a newer burst has
        overwritten.
      - high
-     - Six descriptors, one for each place that can hold a live burst.
-     - bench backpressure run with the decoder stalled until every
-       descriptor is live, with configuration changes in the stall
-     - not run yet
+     - The design holds four whole bursts (the one being output, which keeps
+       its survivor half, one in the other survivor half and one in each
+       sample half) and keeps a descriptor for each place a burst can be.
+       ``eq_seq`` keeps one per sample half (carrier, slot, training code,
+       enables and shifts) and one per survivor half (carrier, slot, timing
+       and SNR code). The traceback's metadata registers hold the output
+       buffer's, and the ingress holds that of a first beat in the skid
+       buffer.
+     - backpressure run: the decoder stalled for 5,000 cycles while the
+       router keeps offering
+     - passes, at most 4 live bursts and every burst exact
    * - R2
      - After a core reset the first burst could be accepted before the
        configuration was restored, and it ran on the staging set's reset
        values instead of the register file's.
      - medium
-     - ``rx_ready`` stays low until the first transfer after the reset has
-       been copied.
-     - bench run with a core reset alone in mid-traffic under a non-default
-       configuration, with the first burst after it checked
-     - not run yet
+     - ``rx_ready`` waits for the first transfer after a core reset to be
+       copied.
+     - reset_core run, and config_held run with a non-default configuration
+       and the first burst after the release checked
+     - passes, ``rx_ready`` up 272 cycles after ``rst_n`` release
    * - R3
      - The highest-energy window is ambiguous on equal-tap channels. Noise
        decides among equal windows, and an early one puts a path on the
        feedback tap, which can cost about 3 dB.
      - medium
-     - The latest window whose energy lies within 1/8 of the largest.
-     - bench bursts on equal-tap two-path channels at every timing offset,
-       bit-exact against the model
-     - not run yet
+     - The latest window whose energy lies within 1/8 of the largest. Its
+       own weakness, a sidelobe-only window picked under strong interference,
+       stays listed in the specification.
+     - cases run: the equal-tap bursts of the codes_timing file report the
+       true timing, bit-exact against the model
+     - passes
    * - R4
      - A reset of one domain alone changed transfer data and handshake flops
        of the other domain asynchronously, beside logic that was still
@@ -182,6 +198,7 @@ Results stay "not run yet" until the covering run has been made.
      - Reset levels cross through synchronizers. The register file's bus is
        cleared synchronously 3 ``pclk`` cycles after ``presetn`` asserts.
        Handshake flops of the running domain are cleared synchronously.
-     - bench runs with each reset alone, from a random start and in each
-       cycle of a transfer, and the sign-off crossing check
-     - not run yet
+     - the structure, through the sign-off crossing check, since RTL
+       simulation cannot show metastability. The reset runs sweep each reset
+       over every cycle of a transfer.
+     - reset sweep passes, crossing check not run on a final netlist yet

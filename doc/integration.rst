@@ -4,7 +4,9 @@ hull_eq integration notes
 
 ``hull_eq`` is the chip's one burst equalizer. It is a flat sky130hd block
 with six SRAM macros, placed between the burst router on its west edge and
-the register bus on its north edge. The design is given in *hull_eq
+the register bus on its north edge. It is built with ``BMU_COUNT`` = 4 and
+takes one burst every 1,353 cycles in steady state (testbench run workload
+at commit 38f6212), against the 1,875 cycles that 24 carriers need. The design is given in *hull_eq
 specification* and its ports, protocols and registers in *hull_eq ports and
 registers*. These notes list what the block needs from the chip and what the
 hand-off contains. Figures that do not exist yet are marked as to come.
@@ -35,9 +37,16 @@ minimum length given in the specification, section *Resets*, with both clocks
 running. A shorter pulse, or one with a stopped clock, is not supported.
 
 The order is free. Either reset can be asserted alone at any time, and the two
-can be released in either order. The block takes no burst until both sides
-are out of reset, the statistics are cleared and one configuration transfer
-has completed. Software can poll STATUS.CORE_READY for that point.
+can be released in either order. After a core reset the block takes no burst
+until both sides are out of reset, the statistics are cleared and one
+configuration transfer has completed, which took 272 ``clk`` cycles after
+``rst_n`` release in the testbench's reset runs at commit 38f6212. Software can
+poll STATUS.CORE_READY for that point. A reset of the register file alone
+leaves the core running on its last configuration.
+
+The first APB access after ``presetn`` rises can take up to 3 wait states
+instead of 1, because the internal reset is still releasing. A bus bridge
+must therefore honour ``apb_pready`` and not assume a fixed access time.
 
 We recommend that the router and the decoder are reset together with
 ``rst_n``. Otherwise a beat in flight when ``rst_n`` asserts may be lost on
@@ -51,6 +60,10 @@ Burst router
   with ``rx_last``. A burst that breaks a framing rule is dropped and counted.
   The rest of a burst cut by a core reset arrives as a short burst and is
   dropped in the same way.
+- The router must hold its beats while ``rx_ready`` is low, for as long as
+  that lasts. With the decoder stalled the block holds four whole bursts and
+  then stops taking beats at the next burst boundary. A burst sent with
+  ENABLE = 0 also waits for a free sample half at its first beat.
 - The west-edge pin order is the router's order, given in the specification,
   section *Floorplan*, and held in the committed pin-order file. The final
   layout is checked against that file. The pin coordinates are to come with
@@ -62,7 +75,9 @@ Channel decoder
 The decoder must frame on ``sb_first``. A burst whose ``sb_last`` has not
 come before the next ``sb_first`` was cut by a core reset and must be dropped.
 ``sb_ready`` is used in the cycle in which it arrives, so it must meet the
-input budget of 5.1 ns like any other input. It may fall in any cycle.
+input budget of 5.1 ns like any other input. It may fall in any cycle and stay
+low for any time. No beat is lost during a stall, but the block stops taking
+bursts once four are waiting.
 
 Port budgets
 ------------
@@ -136,7 +151,8 @@ Figures still to come
 
 - the die size, an estimate until RTL freeze (see the specification, section
   *Floorplan*),
-- the cell count and the value of ``BMU_COUNT``,
+- the cell count after the current area rework (41,476 cells at the first
+  synthesis, against an estimate of about 38,000),
 - pin coordinates and power pin names,
 - clock insertion delay at the port registers,
 - scan chain lengths,

@@ -102,17 +102,22 @@ A burst is exactly 156 beats, and the beat with ``rx_last`` = 1 is the last.
 Beat n carries sample n of both antennas, and the router may pause between
 beats. ``rx_ready`` is registered and backed by a two-entry skid buffer, so
 the router never needs to look at it within a cycle. It is 0 while the core is
-not ready (see *Resets at the ports*) and while no sample half is free.
+not ready (see *Resets at the ports*), and at a burst boundary while no sample
+half is free. It also drops for about one cycle after each first beat, while
+the ingress takes the burst's configuration.
 
-A burst takes its configuration from the staging set in the cycle in which
-its first beat is accepted: the training code selected by ``rx_tsc``, ENABLE,
-IRC_ENABLE, AVG_ENABLE, COV_SHIFT and POWER_SHIFT. A later change of a
-register or a TSC code does not affect it.
+A burst takes its configuration from the staging set in the cycle after its
+first beat is accepted: the training code selected by ``rx_tsc``, ENABLE,
+IRC_ENABLE, AVG_ENABLE, COV_SHIFT and POWER_SHIFT. A configuration transfer
+whose staging copy falls in the acceptance cycle itself is therefore seen by
+the burst. A later change of a register or a TSC code does not affect it.
 
-A burst whose first beat is accepted while ENABLE = 0 is taken in whole,
-discarded, and counted in DISCARDED. A burst that breaks a framing rule is
-dropped, counted once in FRAMING_ERRORS, and produces no output and no
-statistics update.
+A burst that breaks a framing rule is dropped, counted once in
+FRAMING_ERRORS, and produces no output and no statistics update. This holds
+whatever ENABLE is, so a malformed burst that arrives with ENABLE = 0 counts
+in FRAMING_ERRORS only. A well-framed burst taken with ENABLE = 0 is
+discarded and counted in DISCARDED. It needs no sample half, but ``rx_ready``
+still waits for a free half at its first beat, as for any burst.
 
 ===========  =================================================================  ============================================================================
 Error        Seen when                                                          Discarded
@@ -148,6 +153,18 @@ A core reset can cut an output burst. The decoder must therefore frame on
 ``sb_first`` and drop a burst whose ``sb_last`` has not come before the next
 ``sb_first``. BURSTS_OUT counts the bursts whose ``sb_last`` beat was taken.
 
+The decoder may stall for any length of time. The block then fills up and
+holds four whole bursts:
+
+- the burst being output, whose survivor half stays owned until its last beat
+  is accepted,
+- a finished burst in the other survivor half,
+- one burst in each sample half.
+
+After that ``rx_ready`` stays 0 at the next burst boundary, and up to two
+beats of the following burst can wait in the skid buffer. Nothing is lost,
+and the flow resumes when the decoder takes beats again.
+
 
 Register port protocol
 ======================
@@ -155,8 +172,10 @@ Register port protocol
 The port is an APB3 slave with 32-bit data, decoded on ``apb_paddr[11:2]``.
 Every access has one wait state. In the first access cycle (``apb_psel`` and
 ``apb_penable`` both 1) ``apb_pready`` is 0. In the second it is 1, with
-``apb_prdata`` and ``apb_pslverr`` valid. Write data is taken in the cycle in
-which ``apb_pready`` is 1.
+``apb_prdata`` and ``apb_pslverr`` valid. A write takes effect at the edge at
+which ``apb_pready`` rises. The first access after ``presetn`` rises can take
+up to 3 wait states, because the internal reset is still releasing through
+its synchronizer.
 
 A write to CTRL, AVERAGING or a TSC register that arrives while a
 configuration transfer is in progress is held, with ``apb_pready`` at 0,
@@ -245,9 +264,12 @@ After ``presetn`` is released the register file holds its reset values and
 sends them to the core in one full transfer. Bursts whose first beat was
 accepted before that transfer keep their own configuration.
 
-An access that begins in the first cycle after either reset ends behaves like
-any other access. A configuration write in that cycle can be held for one
-transfer, because a full transfer is started after each reset.
+An access that begins in the first cycle after ``rst_n`` ends behaves like any
+other access. An access that begins in the first cycle after ``presetn`` ends
+can take up to 3 wait states (see *Register port protocol*) and then
+completes on the reset values. In either case a configuration write can also
+be held for one transfer, because a full transfer is started after each
+reset.
 
 
 Where requests meet
@@ -271,8 +293,14 @@ Where requests meet
    - Held until the transfer ends, then completed. A new transfer carries it.
  * - Several configuration writes between transfers
    - Their order is free. The next transfer carries the whole register set.
- * - Staging copy in the cycle of a first beat
-   - The burst gets the values from before the copy, and the next burst gets the new ones.
+ * - Staging copy near a first beat
+   - A copy in the cycle in which the first beat is accepted is seen by that burst. A copy one cycle later or after is seen only by the next burst.
+ * - Decoder stalled
+   - The block holds four whole bursts, then ``rx_ready`` stays 0 at the next burst boundary. No beat is lost.
+ * - Burst with ENABLE = 0 and no free sample half
+   - ``rx_ready`` waits for a free half at the burst boundary, although the burst is not stored.
+ * - Framing error in a burst with ENABLE = 0
+   - Counted in FRAMING_ERRORS only, not in DISCARDED.
  * - Core reset during a configuration transfer
    - The register file aborts the transfer and completes a held write. The staging set holds reset values until the full transfer that follows the statistics clear.
  * - ``presetn`` during a configuration transfer

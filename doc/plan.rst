@@ -12,9 +12,10 @@ whole burst, and a traceback turns its decisions and reliabilities into 116
 six-bit soft bits, a timing offset and an SNR code for the channel decoder.
 
 The block is one flat level on sky130hd. It runs at 78 MHz (12.82 ns), six
-times the 13 MHz system reference, and holds about 38,000 standard cells and
-six SRAM macros. At this size a flat run is the normal practice, and it spares
-us abstracts, budgets between levels and a split of the IR-drop limit.
+times the 13 MHz system reference, and holds six SRAM macros and about 38,000
+standard cells by the first estimate. At this size a flat run is the normal
+practice, and it spares us abstracts, budgets between levels and a split of
+the IR-drop limit.
 
 The bit-exact reference is ``model/eq_model.py``. Where this document gives a
 formula, the model computes the same thing, and the RTL must match the model
@@ -81,7 +82,7 @@ Whitener                           ``eq_whiten``               clk      one whit
 Branch-metric unit                 ``eq_bmu`` x ``BMU_COUNT``  clk      one branch per cycle, for both values of the fifth symbol
 Add-compare-select                 ``eq_acs``                  clk      path metrics, decisions, reliabilities, survivor writes
 Traceback and soft output          ``eq_traceback``            clk      traceback, soft bits, output buffer, ``sb_*`` stream
-Sequencer                          ``eq_seq``                  clk      buffer ownership, phase control, six descriptors, clock-gate enables, statistics clear start, status events
+Sequencer                          ``eq_seq``                  clk      buffer ownership, phase control, burst descriptors, clock-gate enables, statistics clear start, counters
 Register file                      ``eq_apb``                  pclk     APB3 slave, configuration and status registers
 Domain crossing                    ``eq_cdc``                  both     configuration transfer to clk, status transfer to pclk
 =================================  ==========================  =======  ==========================================================
@@ -92,8 +93,10 @@ wrappers ``eq_sram_512x32``, ``eq_sram_256x32``, ``eq_clock_gate``,
 
 ``BMU_COUNT`` is a parameter of ``hull_eq`` and takes 4, 8 or 16. A trellis
 step has 16 branches (8 states, 2 predecessors each), so a step takes
-16 / ``BMU_COUNT`` cycles. We plan on 8. After the first synthesis we count
-cells and keep the value that comes nearest 38,000 cells.
+16 / ``BMU_COUNT`` cycles. We planned on 8 and set it to 4 after the first
+full-size synthesis, which gave 51,791 cells at 8 and 41,476 at 4 against the
+estimate of about 38,000 (run record *Run 1: first full-size synthesis and the
+choice of BMU_COUNT*). A trellis step therefore takes 4 cycles.
 
 Each BMU computes the metric of one branch for both values of the survivor's
 fifth symbol. The ACS picks one of the two with the decision that the
@@ -117,10 +120,11 @@ Channel estimation
 The estimator correlates the 16 central training bits (training bits 5 to 20,
 burst bits 66 to 81) against 13 lags. For antenna a and lag l (0 to 12)::
 
-    tap[a][l] = (sum over j = 0..15 of t[j] * y[a][66 + j + l]) >> 4
+    tap[a][l] = sat((sum over j = 0..15 of t[j] * y[a][66 + j + l]) >> 4, 12)
 
-where t[j] is the symbol of training bit 5 + j. I and Q are done separately,
-and the result is a 12-bit tap. The lag power p[l] is the sum of I² + Q² of
+where t[j] is the symbol of training bit 5 + j. I and Q are done separately.
+The saturation is needed because a full-scale input can give +2048 after the
+shift. The energies and every later step use the saturated taps. The lag power p[l] is the sum of I² + Q² of
 both antennas, and the window energy E[w] = p[w] + ... + p[w + 4] for
 w = 0 to 8 (27 bits).
 
@@ -140,6 +144,23 @@ largest is picked by noise. The earliest of them puts one path at tap 4 and
 loses about half the energy, about 3 dB. The latest window within the margin
 starts at the first path. It drops a leading path only when that path carries
 less than 1/8 of the energy (0.58 dB).
+
+The rule has a known weakness. The 13 lags reach shifts at which the
+training code's sidelobes are not zero and data bits enter the correlation,
+so the latest window within 1/8 of the maximum can be one that holds only
+sidelobes. The decisions of such a burst are then close to chance. In model
+runs of 2,000 random bursts per condition the rule picked a wrong window on:
+
+- 0.25% of noise-free bursts,
+- 12.3% of bursts at C/I 3 dB,
+- 27.4% of bursts at C/I 0 dB.
+
+The plain maximum-energy choice misses fewer windows under interference, but
+it keeps the ambiguity on equal taps. On equal taps at lags 4 and 5 the
+latest-window rule reports the true offset on 862 of 864 noise-free model
+bursts. We keep the rule and list the weakness. The testbench does not check a
+burst whose reported timing differs from the true offset against the
+transmitted bits, but it still checks it bit for bit against the model.
 
 Residual covariance
 -------------------
@@ -168,10 +189,16 @@ the three bits below the leading one, and 0 for x = 0.
 The record restarts from the measured values when it is not valid, when
 AVG_ENABLE is 0 in the burst's descriptor, or when the new timing differs from
 the stored one by more than one symbol. Otherwise every term moves toward the
-measurement::
+measurement with rounding::
 
-    r   = r_old + ((r_new - r_old) >> COV_SHIFT)          r00, r11, r10 re and im
-    pwr = pwr_old + ((pwr_new - pwr_old) >> POWER_SHIFT)
+    avg(old, new, k) = old + ((new - old + ((1 << k) >> 1)) >> k)
+    r   = avg(r_old, r_new, COV_SHIFT)          r00, r11, r10 re and im
+    pwr = avg(pwr_old, pwr_new, POWER_SHIFT)
+
+The rounding term is needed. A plain floor shift follows every fall of the
+measurement but misses small rises, so the average drifts to the smallest
+measurement. In a 40-burst model run at 15 dB SNR the stored r00 sank to 2
+against a measured mean of 5.6.
 
 The timing is always replaced and the valid flag set. The record is packed
 into one word in each statistics macro.
@@ -309,8 +336,12 @@ through its own ``sky130_fd_sc_hd__clkinv_8`` (``u_addr0_inv_<bit>``,
 ``u_addr1_inv_<bit>``, ``u_wmask0_inv_<bit>``), which the flow places at the
 pin and keeps. The macro instance is ``u_macro``. Read data leaves the macro
 after the falling edge and lands in a capture register in the wrapper with no
-logic in front of it. A read presented in cycle t shows its word in cycle
-t + 3 and holds it until the next read. A write presented in cycle t is in the
+logic in front of it. That register runs on its own gated clock
+(``u_capture_gate``, an ``eq_clock_gate`` opened two cycles after the read is
+presented), so no enable multiplexer sits in the half-period path. This is why
+each wrapper has a ``scan_en`` input, which opens the gate in test. A read
+presented in cycle t shows its word in cycle t + 3 and holds it until the next
+read. A write presented in cycle t is in the
 array after cycle t + 2.
 
 The statistics memory is not reset. After a core reset the combiner writes 0
@@ -343,76 +374,131 @@ A burst passes three stages, which overlap across bursts:
 3. Traceback reads the other survivor half of burst n - 1 backwards and
    streams its soft bits.
 
-The sequencer owns the halves. A sample half is freed when the trellis has
-read its last sample, and a survivor half when traceback has read its last
-step. Equalization of burst n + 1 starts as soon as burst n's trellis is done,
-burst n + 1 is complete in its sample half and a survivor half is free. The
-burst interval is therefore the equalization time, front end plus trellis.
+The sequencer owns the halves. A sample half is freed when the trellis is
+done with its burst. A survivor half is freed when the last output beat of
+its burst has been accepted, so traceback and the output buffer keep it for
+the whole output. Equalization of burst n + 1 starts as soon as burst n's
+trellis is done, burst n + 1 is complete in its sample half and a survivor
+half is free. The burst interval is therefore the equalization time, front end
+plus trellis.
 
-The front end has a budget of 900 cycles from start to ``done``. Its phases
-are listed below, and their counts will be filled from the RTL.
+Front end
+---------
 
-=========================  ============  =====================================================  =====================
-Phase                      Unit          Work                                                   Cycles
-=========================  ============  =====================================================  =====================
-Correlation                eq_chest      read samples 66 to 93, 13 lags x 16 products           to be filled from RTL
-Window and taps            eq_chest      9 window energies, window rule, tap selection          to be filled from RTL
-Statistics read            eq_irc        two record words of the context                        to be filled from RTL
-Residual covariance        eq_irc        16 samples from w + 68, five taps each                 to be filled from RTL
-Averaging and write-back   eq_irc        restart rule, averaging, record write                  to be filled from RTL
-Factor                     eq_irc        delta, l10, cross term, two pivots, two square roots   to be filled from RTL
-Tap whitening and table    eq_irc        ten taps, table shift, base entries, tap 4, SNR        to be filled from RTL
-Total                                                                                           at most 900
-=========================  ============  =====================================================  =====================
+The front end has a budget of 900 cycles from the estimator's start to the
+combiner's ``done``. The counts below are read from the RTL, with the
+estimator's start pulse as cycle 0.
 
-The trellis takes 148 steps of 16 / ``BMU_COUNT`` cycles plus 40 cycles for
-the sample read latency, the whitener and BMU pipelines and the last survivor
-write, which gives 148 x 16 / ``BMU_COUNT`` + 40 cycles.
+=====================================================================  ======
+Estimator step (``eq_chest``)                                          Cycles
+=====================================================================  ======
+start to the first sample read                                         2
+correlation, 13 lags x 16 reads                                        208
+read latency and the last sum                                          3
+lag power, 4 squares through the shared multiplier                     8
+window energies and window choice                                      2
+restart, then 5 lags x 16 reads for the taps                           82
+read latency, last tap and ``done``                                    4
+Total                                                                  309
+=====================================================================  ======
+
+=====================================================================  ======
+Combiner step (``eq_irc``)                                             Cycles
+=====================================================================  ======
+start and capture of the burst parameters                              1
+residual covariance, 16 samples at 8 cycles each and the drain         140
+saturation, record update and write, regularization                    3
+cross-term products and the five divisions                             145
+wait for the last square root                                          1
+whitened taps, pass that finds the peak                                49
+table shift and noise log                                              1
+whitened taps, truncating pass                                         49
+branch table, 32 entries                                               32
+SNR and ``done``                                                       1
+Total                                                                  422
+=====================================================================  ======
+
+The divisions are 24, 31, 31, 22 and 22 bits long. Each forms one bit per
+cycle and takes 2 more cycles, and the first starts in the last product cycle.
+The two square roots run while the next division proceeds.
+
+The front end takes 309 + 422 = 731 cycles, or 732 with the hand-off register
+between the two units, which leaves 168 cycles of the 900.
+
+Trellis and burst interval
+--------------------------
+
+The trellis takes 148 steps of 16 / ``BMU_COUNT`` cycles, plus at most 40
+cycles for the sample read latency, the whitener and BMU pipelines and the
+last survivor write. That is 148 x 16 / ``BMU_COUNT`` + 40 cycles. At commit
+38f6212 the RTL took 148 x 16 / ``BMU_COUNT`` + 19 (611 cycles at 4). The
+whitener and ACS are still being reworked for area. Commit 6b49866 shares
+the whitener's multipliers and is stated to take + 26 at 4. The workload run
+has not yet been repeated on it.
 
 The requirement is one burst every 1,600 cycles, sustained. Twenty-four
 carriers need one burst every 1,875 cycles (a 4.615 ms frame is 360,000
 cycles at 78 MHz, divided among 24 x 8 = 192 bursts).
 
-=============  ==================  =======  ================  ==================  ==================
-BMU_COUNT      Cycles per step     Trellis  Burst interval    Margin to 1,600     Margin to 1,875
-=============  ==================  =======  ================  ==================  ==================
-4              4                   632      1,532             68                  343
-8              2                   336      1,236             364                 639
-16             1                   188      1,088             512                 787
-=============  ==================  =======  ================  ==================  ==================
+The testbench measures the interval in its workload run as the mean distance
+between consecutive ``sb_last`` beats in steady state, with the router always
+valid and the decoder always ready, and prints
+``FIGURE burst_interval_cycles N``. The goal is at most 1,600. The measured
+figures are from testbench run workload at commit 38f6212, at 8 and 16
+through ``scripts/bench/throughput.sh``, which builds the testbench with the
+other parameter value.
 
-The margin at 4 is only 68 cycles and rests on the front end's 900, which is
-why its phase counts must be filled from the RTL before ``BMU_COUNT`` is
-fixed. Traceback and the 15 output beats take at most 400 cycles with the
-decoder ready, well inside any interval. The testbench measures the interval
-in its sustained run as the mean distance between consecutive ``sb_last``
-beats, with the router always valid and the decoder always ready, and prints
-``FIGURE burst_interval_cycles N``. The specification's goal is at most
-1,600.
+=========  ===============  =================  ===============  ========  ==============  ==============
+BMU_COUNT  Cycles per step  Trellis, bound     Interval, bound  Measured  Margin, 1,600   Margin, 1,875
+=========  ===============  =================  ===============  ========  ==============  ==============
+4          4                632                1,532            1,353     247             522
+8          2                336                1,236            1,053     547             822
+16         1                188                1,088            902       698             973
+=========  ===============  =================  ===============  ========  ==============  ==============
+
+The bounds use the front end's budget of 900 cycles. Traceback and the 15
+output beats take at most 400 cycles with the decoder ready, well inside any
+interval.
 
 
 Burst descriptors
 =================
 
-When the ingress accepts the first beat of a burst, it copies into that
-burst's descriptor every configuration field that a later stage needs: the
-carrier and slot (and so the context), the training code selected by
-``rx_tsc``, ENABLE, IRC_ENABLE, AVG_ENABLE, COV_SHIFT and POWER_SHIFT. Every
-stage uses its own burst's copy, so a configuration change never reaches a
-burst that has already started.
+Every configuration field that a later stage needs is copied into the burst's
+own descriptor: the training code selected by ``rx_tsc``, ENABLE, IRC_ENABLE,
+AVG_ENABLE, COV_SHIFT and POWER_SHIFT. The ingress takes them from the staging
+set in the cycle after the burst's first beat is accepted, because the code is
+selected from the registered ``rx_tsc`` so that no input port drives the code
+multiplexer. A staging copy made in the acceptance cycle itself is therefore
+seen by the burst, and a later one is not. Every stage uses its own burst's
+copy, so a configuration change never reaches a burst that has already
+started.
 
-There are six descriptors, one for each place that can hold a live burst:
+With the decoder stalled the block holds four whole bursts:
 
-- one for each sample half (2),
-- one for each survivor half (2),
-- one for the output buffer,
-- one for a first beat that waits in the skid buffer.
+- one in the output buffer, whose survivor half stays owned until its last
+  beat is accepted,
+- one finished in the other survivor half,
+- one in each sample half.
 
-Six are needed when the decoder stalls. The output buffer then holds burst
-n - 2, traceback cannot start on burst n - 1, so both survivor halves stay
-full (n - 1 and n), both sample halves fill (n + 1 and n + 2), and the skid
-buffer can still take the first beat of n + 3. Fewer descriptors would make a
-stage read a copy that a newer burst has overwritten.
+``rx_ready`` then stays low at the next burst boundary. The first beat of a
+fifth burst, and at most one more beat, can still wait in the skid buffer.
+The testbench's backpressure run stalls the decoder for 5,000 cycles and
+counts at most 4 live bursts (testbench run backpressure at commit 38f6212).
+
+A descriptor is kept for each place that can hold a burst.
+
+==============================  ==============================  ==================================================================
+Place                           Kept in                         Fields
+==============================  ==============================  ==================================================================
+each sample half (2)            ``eq_seq``                      carrier, slot, training code, IRC_ENABLE, AVG_ENABLE, COV_SHIFT, POWER_SHIFT
+each survivor half (2)          ``eq_seq``                      carrier, slot, timing and SNR code, written when the combiner is done
+output buffer                   ``eq_traceback``                carrier, slot, timing and SNR code in the ``sb_*`` metadata registers, loaded at the traceback start
+first beat in the skid buffer   ``eq_ingress``                  training code and the CTRL and AVERAGING fields
+==============================  ==============================  ==================================================================
+
+A burst whose copy has ENABLE = 0 is not written to the sample memories and
+gets no sample-half descriptor.
 
 
 Clocks and modes
@@ -439,7 +525,8 @@ Clock gates are ``sky130_fd_sc_hd__sdlclkp_2`` behind ``eq_clock_gate``, with
 the test enable on ``scan_en``. The sequencer gates four groups: the
 estimator, the combiner, the trellis (whitener, BMU array and ACS) and
 traceback. Each enable is registered and is high from the cycle of the
-group's start pulse for as long as the group is busy.
+group's start pulse for as long as the group is busy. Each SRAM wrapper also
+gates the clock of its read-capture register (section *Memories*).
 
 
 Resets
@@ -488,8 +575,8 @@ crosses from ``pclk`` to ``clk`` as one qualified four-phase handshake that
 never waits on the burst flow:
 
 1. The register file holds the bus stable and raises ``config_request``.
-2. The core sees the request through an ``eq_sync``, copies the bus into its
-   staging set in the next cycle, and raises ``config_ack``.
+2. The core sees the request through an ``eq_sync``, and at the next edge it
+   copies the bus into its staging set and raises ``config_ack``.
 3. The register file sees the acknowledge and drops the request.
 4. The core sees the request fall and drops the acknowledge.
 5. The register file sees the acknowledge low and is idle.
@@ -546,7 +633,9 @@ is 45% after global placement at RTL freeze. The outline follows:
 - Die: about 1,760 x 2,640 um with the core margin.
 
 The die is an estimate until RTL freeze, when it is recomputed from the
-measured cell area.
+measured cell area. The first synthesis at ``BMU_COUNT`` = 4 gave 0.49 mm² of
+cells before scan, clock tree and repair buffers, so the final figure is
+expected to exceed the 0.50 mm² assumed here.
 
 We read 45% this way on purpose. Read as cell density in the area that the
 macros leave, it would give a core of 2.63 mm² (1,324 x 1,986 um) in which the
@@ -587,9 +676,9 @@ script writes these edges beside the placement that serves them.
   traceback without crossing the pin fan-in.
 - The west strip beside the macro rows is about 150 um wide and holds the
   port registers. The rows then leave 1,730 - (150 + 683.1 + 60 + 683.1) =
-  154 um east of them for the east-edge pins of ``u_smp1`` and ``u_srv1``. At
-  ``BMU_COUNT`` = 4 (about 0.40 mm² of cells) the core is about 1,690 um wide
-  and 110 um remain. We require at least 60 um.
+  154 um east of them for the east-edge pins of ``u_smp1`` and ``u_srv1``. A
+  larger cell area only widens the core and this gap. We require at least
+  60 um.
 - Channels between macros are at least 60 um wide and carry soft blockages, so
   that the placer does not fill them. Every macro edge with pins faces logic
   or a channel.
@@ -626,8 +715,9 @@ Clocking
 
 ``clk`` enters at the north edge and is buffered down to the centre of the
 trellis band, where most of its sinks are, and the tree is built from there.
-The four clock gates sit with their groups, at the root of each group's
-subtree.
+The four group clock gates sit with their groups, at the root of each
+group's subtree, and the six capture gates sit in their wrappers next to the
+macros' data pins.
 
 ``pclk`` serves only the register file and the APB side of ``eq_cdc``, which
 are placed in the north band next to the APB pins, so its tree stays small.
@@ -727,18 +817,90 @@ cell, hold and fill cells included.
 Verification
 ============
 
-The testbench passes only when every soft bit and metadata field equals the
-model's. It checks hard decisions against the transmitted bits exactly on
-noise-free bursts, and on noisy bursts it counts errors against a limit per
-condition that a model run sets. Its runs cover the sustained workload,
-decoder backpressure, each reset alone and together in mid-traffic, framing
-errors, configuration changes under traffic, each reset in each cycle of a
-configuration transfer with an access in the first cycle after it, the
-degenerate covariance cases (dead antenna, identical antennas, zero noise, a
-30 to 40 dB interferer) and register access. Project scripts cover scan shift
-through every chain, a four-state simulation with no unknown control output
-after reset, the cell list, pin sides and the west-edge order, utilization at
-freeze and the aspect ratio.
+The testbench passes a burst only when every soft bit and metadata field
+equals the model's. It also checks hard decisions against the transmitted
+bits, exactly on noise-free bursts and as an error count under a limit per
+condition on noisy ones. The limits were set from a calibration run of the
+burst generator (``model/gen_cases.py --calibrate 2000``). A burst whose
+reported timing differs from the true offset is not checked against the
+transmitted bits (see *Channel estimation*). The case files are written by
+the generator into ``tests/cases/``.
+
+The testbench has ten runs, each with its own seed.
+
+================  ===========================================  ==========================================================================================
+Run               Case files                                   What it checks
+================  ===========================================  ==========================================================================================
+workload          workload (60 bursts)                         sustained traffic with the decoder always ready, and the burst interval against 1,600
+backpressure      workload                                     random ``sb_ready``, then the decoder stalled for 5,000 cycles while the router keeps offering
+reset_core        single                                       ``rst_n`` alone at 27 points (below), ``rx_ready`` after release, counters and registers after each
+reset_apb         single                                       ``presetn`` alone at the same 27 points, with an access in the first ``pclk`` cycle after release
+reset_both        single                                       both resets together at the same 27 points
+config_held       single, config                               every register written with ``rst_n`` held, then released, and the first bursts checked on those values
+framing           framing (24 bursts)                          every framing error, with gaps in the router's traffic, and the counters
+config            config (24 bursts)                           configuration and training-code changes under sustained traffic
+cases             degenerate, averaging, codes_timing          degenerate covariances, the averaging and restart rules, and every code at every timing offset
+registers         single                                       reset values, every field, read-only and unmapped addresses, ``apb_paddr[1:0]``, writes held by a transfer
+================  ===========================================  ==========================================================================================
+
+The 27 reset points of a reset run are three in mid-input, three in
+mid-output and 21 across a configuration transfer, one in each ``pclk`` cycle
+from 0 to 20 with a random fraction of a cycle. Each point starts from
+scrambled register values, and each reset is held for its minimum length.
+
+Results
+-------
+
+At commit 38f6212, ``signoff run --only design,bench`` passed 14 of 14 design
+items and 14 of 14 bench items, and every one of the ten runs passed.
+
+=====================================  ==============  ===================================================
+Figure                                 Value           Run
+=====================================  ==============  ===================================================
+burst interval at ``BMU_COUNT`` = 4    1,353 cycles    workload
+live bursts with the decoder stalled   4               backpressure (5,000-cycle stall)
+``rx_ready`` after ``rst_n`` release   272 cycles      every run (271 or 272)
+slowest held configuration write       7 to 8 pclk     reset runs, config, config_held, registers (the transfer bound is 16 pclk)
+first access after ``presetn``         3 pclk          reset_apb, reset_both (access cycles, ``apb_pready`` cycle included)
+writes held by a transfer              16              registers
+=====================================  ==============  ===================================================
+
+Six RTL faults were injected on purpose into a copy of the RTL, and the
+testbench caught each of them.
+
+Still to run: coverage, mutants, gate-level simulation and every later
+sign-off check, and the project's own scan-shift and four-state simulations.
+
+Error rates of the model
+------------------------
+
+These are model figures from the calibration run, 2,000 bursts per condition
+with random code, timing offset and channel profile, on fresh contexts. The
+C/I conditions also carry noise at 25 dB SNR. They set the testbench's limits
+and are not measurements of the RTL, although the RTL matches the model bit
+for bit on every burst it has run.
+
+=====================  ======================
+Condition              BER, IRC_ENABLE = 1
+=====================  ======================
+noise-free             0.0013 (0 with correct timing)
+SNR 25 dB              0.0005
+SNR 15 dB              0.0011
+SNR 9 dB               0.0027
+SNR 5 dB               0.0136
+C/I 10 dB              0.0013
+C/I 3 dB               0.0130
+C/I 0 dB               0.0448
+=====================  ======================
+
+On bursts with correct timing the combiner's gain shows clearly.
+
+==========  ==================  ==================
+Condition   IRC_ENABLE = 1      IRC_ENABLE = 0
+==========  ==================  ==================
+C/I 3 dB    0.0004              0.047
+C/I 0 dB    0.0011              0.135
+==========  ==================  ==================
 
 
 Open figures
@@ -746,8 +908,9 @@ Open figures
 
 These figures are estimates or still to come:
 
-- the front end's phase counts, to be filled from the RTL,
-- the cell count and so ``BMU_COUNT``, from the first synthesis,
+- the trellis cycle count and the burst interval after the current area
+  rework of the whitener and ACS,
+- the cell count after that rework (41,476 at the first synthesis),
 - the core and die size, recomputed from the measured area at RTL freeze,
 - every macro timing figure, which rests on typical-only Liberty,
 - the macro power of 5 mW each used for IR drop,
