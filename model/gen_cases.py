@@ -444,6 +444,27 @@ def build_degenerate():
     return cases
 
 
+def build_saturation():
+    cases = CaseFile("saturation", 1008)
+    rng = cases.rng
+
+    def noise(sigma, gains):
+        base = [complex(rng.gauss(0, sigma), rng.gauss(0, sigma)) for _ in range(eq.BURST_BEATS)]
+        return channel.rotate_and_quantize([[gain * value for value in base] for gain in gains])
+
+    # Full-scale noise with no signal, where the residual is the whole sample and the
+    # noise power sits far above the tap energy, so the SNR code clamps at 0.
+    cases.add(2, 0, 0, noise(1200, (1, 1)), None, NOT_CHECKED, 0, note="full-scale noise, same on both antennas")
+    cases.add(2, 1, 1, noise(1200, (1, -1)), None, NOT_CHECKED, 0, note="full-scale noise, antenna 1 negated")
+    cases.add(2, 2, 2, noise(1200, (1, 1j)), None, NOT_CHECKED, 0, note="full-scale noise, antenna 1 turned by 90 degrees")
+
+    # A weak antenna 0 whose noise reappears eight times stronger on antenna 1 drives
+    # |r10| * 1024 / d0 past the 13-bit range of l10.
+    cases.add(2, 3, 3, noise(60, (1, 6 - 6j)), None, NOT_CHECKED, 0, note="weak antenna 0, correlated")
+    cases.add(2, 4, 4, noise(45, (1, -11)), None, NOT_CHECKED, 0, note="weak antenna 0, correlated")
+    return cases
+
+
 def build_averaging():
     cases = CaseFile("averaging", 1005)
     carrier, slot, tsc = 9, 3, 4
@@ -558,7 +579,7 @@ def summary(path, bursts):
 
 
 BUILDERS = [build_workload, build_single, build_codes_timing, build_degenerate,
-            build_averaging, build_config, build_framing]
+            build_averaging, build_config, build_framing, build_saturation]
 
 
 # CALIBRATION

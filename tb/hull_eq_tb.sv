@@ -1209,6 +1209,46 @@ module hull_eq_tb;
     check_config_registers(where);
   endtask
 
+  // The core runs on values that differ from the reset values in every field. The reset is
+  // held for its minimum length and followed by no write, so the bursts after it decode
+  // exactly only if the full transfer after the release reached the core.
+  task automatic reset_to_defaults(bit core, bit apb);
+    string where;
+    bit aborted;
+
+    where = $sformatf("reset to defaults (rst_n %0d presetn %0d)", core, apb);
+    wait_drain(where);
+    if (unused_singles() < 6) begin
+      #(clk_period * 0.4);
+      assert_resets(1'b1, 1'b0);
+      wait (rst_n === 1'b1);
+    end
+    wait_transfer_idle(where);
+
+    // non-default values into the core
+    scramble_codes();
+    write_register(CTRL_ADDRESS, 32'h0000_0001, aborted);
+    write_register(AVERAGING_ADDRESS, 32'h0000_0015, aborted);
+    wait_transfer_idle(where);
+    repeat (1 + random_below(60)) @(posedge clk);
+    #(clk_period * (0.15 + 0.7 * real'(random_below(100)) / 100.0));
+
+    assert_resets(core, apb);
+    wait (rst_n === 1'b1 && presetn === 1'b1);
+
+    // past the first access after presetn, which may take longer
+    repeat (4) @(posedge pclk);
+    wait_transfer_idle(where);
+    if (apb && (rf_ctrl != CTRL_RESET || rf_averaging != AVERAGING_RESET))
+      fail("bench: registers not at reset values after presetn");
+
+    ready_mode = READY_RANDOM;
+    for (int index = 0; index < 3; index++)
+      send_single();
+    check_counters(where);
+    check_config_registers(where);
+  endtask
+
   task automatic reset_run(bit core, bit apb);
     int points;
     load_case("single");
@@ -1223,6 +1263,8 @@ module hull_eq_tb;
       else
         reset_event(core, apb, POINT_TRANSFER, (index - 6) * sweep_step);
     end
+
+    reset_to_defaults(core, apb);
 
     // later bursts after the last reset
     ready_mode = READY_ALWAYS;
@@ -1315,7 +1357,7 @@ module hull_eq_tb;
   endtask
 
   task automatic test_cases();
-    string names [3] = '{"degenerate", "averaging", "codes_timing"};
+    string names [4] = '{"degenerate", "averaging", "codes_timing", "saturation"};
     power_up(1'b1);
     ready_mode = READY_RANDOM;
     foreach (names[index]) begin
@@ -1325,7 +1367,11 @@ module hull_eq_tb;
         wait (rst_n === 1'b1);
       end
       load_case(names[index]);
-      run_case_sampled(0, case_bursts - 1);
+      // every saturation burst is sent, although none is checked against its transmitted bits
+      if (names[index] == "saturation")
+        run_case(0, case_bursts - 1);
+      else
+        run_case_sampled(0, case_bursts - 1);
       check_counters(names[index]);
     end
   endtask
@@ -1485,6 +1531,48 @@ module hull_eq_tb;
     for (int index = 0; index < 2; index++)
       send_single();
     check_counters("registers");
+
+    scan_mode_resets();
+  endtask
+
+  // With scan_mode = 1 both ports drive their resets past the synchronizers.
+  task automatic scan_mode_resets();
+    logic [31:0] value;
+    bit aborted;
+
+    wait_drain("before scan_mode");
+    scan_mode = 1'b1;
+    repeat (4) @(posedge pclk);
+
+    // core reset, held long enough to read STATUS during it
+    #(pclk_period * 0.3);
+    rst_n = 1'b0;
+    core_reset_taken();
+    repeat (4) @(posedge pclk);
+    read_register(STATUS_ADDRESS, value, aborted);
+    if (aborted || value[0] !== 1'b0)
+      fail($sformatf("scan_mode: STATUS reads %08h with rst_n low", value));
+    #(pclk_period * 0.3);
+    rst_n = 1'b1;
+    wait_transfer_idle("scan_mode core reset");
+    check_counters("scan_mode core reset");
+
+    // register file reset
+    write_register(CTRL_ADDRESS, 32'h0000_0003, aborted);
+    write_register(AVERAGING_ADDRESS, 32'h0000_0041, aborted);
+    wait_transfer_idle("before the scan_mode presetn");
+    @(posedge pclk);
+    #(pclk_period * 0.3);
+    assert_resets(1'b0, 1'b1);
+    wait (presetn === 1'b1);
+    wait_transfer_idle("scan_mode presetn");
+    check_config_registers("scan_mode presetn");
+
+    repeat (4) @(posedge pclk);
+    scan_mode = 1'b0;
+    for (int index = 0; index < 2; index++)
+      send_single();
+    check_counters("after scan_mode");
   endtask
 
   // RUN CONTROL
