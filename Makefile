@@ -1,0 +1,108 @@
+DESIGN_JSON ?= design.json
+BMU_COUNT ?= 4
+THREADS ?= 8
+TIMING_DRIVEN ?= 1
+export THREADS
+export TMPDIR := /tmp
+
+FLOW := build/flow
+CELLS := build/cells
+STAGE := flow/stage.sh
+OPENROAD := openroad -exit -no_init -no_splash
+KIT := $(PDK_ROOT)/sky130A/libs.ref
+RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+
+.PHONY: all flow ci cells synth floorplan macros pins pdn tap scan place picture \
+	check-cells check-cells-bad check-floorplan check-floorplan-bad signoff-ci signoff-early clean-flow
+
+all: flow
+
+flow: picture check-cells check-floorplan
+
+# CELL LIST
+CELL_VIEWS := $(CELLS)/approved.txt $(CELLS)/dont_use.tcl $(CELLS)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	$(CELLS)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+cells:
+	@$(STAGE) cells $(CELLS)/approved.txt -- scripts/cells/approved_cells.py scripts/cells/macro_views.py \
+		$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+		$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(wildcard $(KIT)/sky130_sram_macros/lib/sky130_sram_*_32x*_TT_1p8V_25C.lib) \
+		$(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(KIT)/sky130_fd_sc_hd/lef/sky130_ef_sc_hd.lef \
+		-- sh -c 'python3 scripts/cells/approved_cells.py --out $(CELLS) && python3 scripts/cells/macro_views.py --out $(CELLS)'
+
+# SYNTHESIS
+synth: cells
+	@$(STAGE) synth $(FLOW)/synth.v -- flow/synth.tcl flow/abc_delay.script $(CELL_VIEWS) $(DESIGN_JSON) $(RTL) \
+		-- env DESIGN_JSON=$(DESIGN_JSON) BMU_COUNT=$(BMU_COUNT) yosys -c flow/synth.tcl
+
+# FLOORPLAN, MACROS, PINS, POWER, TAPS
+OPENROAD_INPUTS := flow/setup.tcl $(CELL_VIEWS)
+floorplan: synth
+	@$(STAGE) floorplan $(FLOW)/floorplan.odb -- flow/floorplan.tcl $(OPENROAD_INPUTS) $(FLOW)/synth.v \
+		-- $(OPENROAD) flow/floorplan.tcl
+
+macros: floorplan
+	@$(STAGE) macros $(FLOW)/macros.odb -- flow/macros.tcl $(OPENROAD_INPUTS) $(FLOW)/floorplan.odb \
+		-- $(OPENROAD) flow/macros.tcl
+
+pins: macros
+	@$(STAGE) pins $(FLOW)/pins.odb -- flow/pins.tcl flow/pin_order.txt $(OPENROAD_INPUTS) $(FLOW)/macros.odb \
+		-- $(OPENROAD) flow/pins.tcl
+
+pdn: pins
+	@$(STAGE) pdn $(FLOW)/pdn.odb -- flow/pdn.tcl $(OPENROAD_INPUTS) $(FLOW)/pins.odb \
+		-- $(OPENROAD) flow/pdn.tcl
+
+tap: pdn
+	@$(STAGE) tap $(FLOW)/tap.odb -- flow/tap.tcl $(OPENROAD_INPUTS) $(FLOW)/pdn.odb \
+		-- $(OPENROAD) flow/tap.tcl
+
+# SCAN AND PLACEMENT
+scan: tap
+	@$(STAGE) scan $(FLOW)/scan.odb -- flow/scan.tcl $(OPENROAD_INPUTS) $(FLOW)/tap.odb \
+		-- $(OPENROAD) flow/scan.tcl
+
+place: scan
+	@$(STAGE) place $(FLOW)/place.odb -- flow/place.tcl flow/scan_stitch.tcl constraints/func.sdc \
+		$(OPENROAD_INPUTS) $(FLOW)/scan.odb \
+		-- env TIMING_DRIVEN=$(TIMING_DRIVEN) $(OPENROAD) flow/place.tcl
+
+picture: place
+	@$(STAGE) picture $(FLOW)/place.png -- flow/picture.py $(FLOW)/place.def \
+		-- klayout -zz -rd def_path=$(FLOW)/place.def -rd png_path=$(FLOW)/place.png -r flow/picture.py
+
+# OWN CHECKS
+check-cells: place
+	python3 scripts/cells/check_cells.py $(FLOW)/synth.v $(FLOW)/place.v $(FLOW)/place.def
+
+# The bad netlist uses a removed cell, so the check must fail on it.
+check-cells-bad: cells
+	@if python3 scripts/cells/check_cells.py tests/cases/removed_cell.v; then \
+		echo "check_cells.py passed a netlist with a removed cell"; exit 1; \
+	else \
+		echo "check_cells.py failed on tests/cases/removed_cell.v as expected"; \
+	fi
+
+check-floorplan: place
+	openroad -python -exit -no_splash scripts/floorplan/check_floorplan.py $(FLOW)/place.odb
+
+# A pin order with two bits swapped must fail the floorplan check.
+check-floorplan-bad: place
+	@if openroad -python -exit -no_splash scripts/floorplan/check_floorplan.py $(FLOW)/place.odb \
+			--pin-order tests/cases/pin_order_swapped.txt > $(FLOW)/check_floorplan_bad.log 2>&1; then \
+		echo "check_floorplan.py passed a swapped pin order"; exit 1; \
+	else \
+		grep "departs from the pin order" $(FLOW)/check_floorplan_bad.log; \
+		echo "check_floorplan.py failed on tests/cases/pin_order_swapped.txt as expected"; \
+	fi
+
+# SIGN-OFF
+signoff-ci:
+	signoff run signoff/hull_eq.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci
+
+signoff-early: place
+	signoff run signoff/hull_eq.toml --early $(FLOW)/place.odb --out build/signoff/early
+
+ci: signoff-ci check-cells-bad place check-cells signoff-early check-floorplan check-floorplan-bad
+
+clean-flow:
+	rm -rf $(FLOW) $(CELLS)

@@ -1,0 +1,65 @@
+include = "signoff/hull_eq.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth.v"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The RTL ties scan_out low and leaves scan_in open. The flow swaps in scan flops before placement and stitches the chains after global placement."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "Each reset asserts asynchronously and releases through its own reset synchronizer."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so the tester drives the reset pins straight from the port."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["statistics_cleared", "u_cdc.config_request", "u_cdc.status_ack", "u_cdc.status_request"]
+reason = "Handshake levels of the configuration and status transfers, each through a two-flop eq_sync."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.config_ack"]
+gated_by = ["core_available"]
+reason = "The acknowledge synchronizer is cleared while the core is not available, from that signal's own synchronizer."
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_awake"]
+reason = "The register file's reset state reaches the core only through u_cdc.u_awake_sync."
+
+[[crossing]]
+scheme = "qualified"
+from = ["config_ctrl", "config_averaging", "config_tsc"]
+to = ["staging_ctrl", "staging_averaging", "staging_tsc"]
+reason = "The register file holds the configuration while the synchronized request lets the core copy it."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.status_snapshot"]
+to = ["status_core_ready", "status_counters"]
+reason = "The core holds the snapshot while the synchronized acknowledge lets the register file copy it."
