@@ -1,5 +1,5 @@
 Run 1: first full-size synthesis and the choice of BMU_COUNT
-===========================================================
+============================================================
 
 We synthesized the whole ``hull_eq`` RTL flat on the approved cell list
 (``flow/synth.tcl``, ABC delay target 9 ns, ss_100C_1v60 Liberty) at

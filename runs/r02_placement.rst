@@ -37,13 +37,13 @@ Utilization (cells, taps, macros)   45.5%              45.0%
 Paths named in the plan
 -----------------------
 
-=============================================  ==========  ========
-Path                                           Arrival     Slack
-=============================================  ==========  ========
-worst: ``u_irc.step[0]`` to ``u_irc.u_re[15]``  10.37 ns    +1.58 ns
-add-compare-select loop (``u_acs``)            8.73 ns     +3.42 ns
-``sb_ready`` to the traceback load enable       9.06 ns     +2.67 ns
-=============================================  ==========  ========
+================================================  ==========  ========
+Path                                              Arrival     Slack
+================================================  ==========  ========
+worst: ``u_irc.step[0]`` to ``u_irc.u_re[15]``    10.37 ns    +1.58 ns
+add-compare-select loop (``u_acs``)               8.73 ns     +3.42 ns
+``sb_ready`` to the traceback load enable         9.06 ns     +2.67 ns
+================================================  ==========  ========
 
 The ``sb_ready`` arrival includes its 5.1 ns input delay, so the logic behind
 the port takes 3.96 ns of the 6.86 ns that the plan allows. Lines from
