@@ -868,8 +868,48 @@ writes held by a transfer              16              registers
 Six RTL faults were injected on purpose into a copy of the RTL, and the
 testbench caught each of them.
 
-Still to run: coverage, mutants, gate-level simulation and every later
-sign-off check, and the project's own scan-shift and four-state simulations.
+Commit 52430fd added a saturation case file (full-scale noise, a weak
+antenna 0 correlated with antenna 1) to the cases run, a final step in each
+reset run that checks the core equalizes with the values it must hold after
+that reset, and a ``scan_mode`` step in the registers run. With it,
+``signoff run --only design,bench,coverage,mutants`` passed: lines 99.85%
+(1,294 of 1,296), branches 99.46% (555 of 558), mutants 26 of 30 over all
+modules (one set aside by the tool) and 16 of 20 in control logic.
+
+Eight mutants of the first draw survive. We found no port-level check that
+the specification supports for any of them.
+
+- ``head.carrier >= 24`` with carrier bit 2 stuck at 0 (``eq_ingress``). For a
+  5-bit value, x >= 24 is bit 4 and bit 3 both set, so the mutant is
+  equivalent.
+- ``!phase_trellis`` stuck at 1 in ``begin_burst`` (``eq_seq``). The survivor
+  half being written stays owned through all three phases, which already
+  blocks a new burst during the trellis. Equivalent.
+- The divider reloading its divisor every cycle (``eq_divider``). The divisor
+  input is stable through each of the five divisions, so the reload copies
+  the same value. Equivalent.
+- ``stage2`` of the awake and status-acknowledge synchronizers never reset
+  (``eq_sync`` in ``eq_cdc``). ``stage1`` is reset, so ``stage2`` clears on the
+  first clock edge of the minimum-length reset, while every flop that reads it
+  is still held in reset. Not observable.
+- ``stage1`` of the core reset synchronizer never reset (``eq_reset_sync``).
+  The core leaves reset one cycle early, so ``rx_ready`` rises at 270 or 271
+  cycles instead of 271 or 272. The specification gives no exact latency.
+- ``transfer_needed`` cleared whenever the core is available (``eq_cdc``). It
+  differs only when a configuration write lands in the cycle a transfer
+  starts, and then skips a second, identical transfer. Only the length of
+  TRANSFER_BUSY changes, for which the specification gives no lower bound.
+- The status snapshot reloaded while the register file copies it
+  (``eq_cdc``). In zero-delay simulation every copy is still a real counter
+  value, at most about 50 ns fresher. The hazard it would create, a torn copy
+  across the clock domains, is structural and cannot be shown in RTL
+  simulation.
+
+The branch ``snr_value > 255`` in ``eq_irc`` cannot be taken, because the SNR
+code is at most 255 - 64 = 191 before saturation. It stays uncovered.
+
+Still to run: gate-level simulation and every later sign-off check, and the
+project's own scan-shift and four-state simulations.
 
 Error rates of the model
 ------------------------

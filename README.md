@@ -1,0 +1,79 @@
+# hull_eq
+
+`hull_eq` is the two-antenna GMSK burst equalizer of a 24-carrier GSM
+base-station receiver. It takes one 156-symbol burst at a time from the burst
+router, estimates the timing and a 5-tap channel per antenna from the
+midamble, whitens both antennas against the averaged residual covariance of
+the burst's carrier and timeslot, runs an 8-state delayed-decision trellis
+with per-survivor feedback of the fifth tap, and sends 116 six-bit soft bits
+with a timing offset and an SNR code to the channel decoder. It is built for
+sky130hd at 78 MHz on the fab's approved cell list, with six SRAM macros.
+
+**Status: not signed off.** The design is placed at full size; clock tree,
+routing and a full sign-off run are the next work (see Open items).
+
+<img src="runs/r02_placement.png" width="240" alt="placed hull_eq: survivor SRAMs at the top, sample SRAMs in the middle, statistics SRAMs at the bottom, logic in the bands between">
+
+## Targets and measured results
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | 12.82 ns, WNS >= 0 | +1.58 ns at placement (ideal clocks, no routing) | run 2, commit b7fef9b |
+| Hold at ff, 1.95 V, -40 C, 50 ps | >= 0 | +0.050 ns at placement (ideal clocks) | run 2, commit b7fef9b |
+| Burst interval, sustained | <= 1,600 cycles | 1,353 cycles at BMU_COUNT 4 (1,053 at 8, 902 at 16) | testbench workload, commit 38f6212 |
+| Front-end time | <= 900 cycles | 731 cycles | front-end unit bench, commit ea981cc |
+| Size | about 38,000 cells | 51,284 cells after synthesis at BMU_COUNT 4 | run 2, commit b7fef9b |
+| Outline | 1.5:1, west edge long, 45% utilization | 1794.9 x 2692.4 um die, 45.0% | run 2, commit b7fef9b |
+| Testbench | every soft bit and field equal to the model | 10 runs pass | `signoff run --only bench`, commit 52430fd |
+| Coverage | 90% of lines and branches | 99.85% lines, 99.46% branches | `signoff run --only coverage`, commit 52430fd |
+| Mutants | 26 of 30 and 14 of 20 caught | 26 of 30 (one set aside) and 16 of 20 | `signoff run --only mutants`, commit 52430fd |
+| Removed cells in any netlist | none | none in the synthesized and placed netlists | `scripts/cells/check_cells.py`, run 2 |
+
+The specification's limits file plans 76,000 cells, twice the requirements'
+estimate of about 38,000. The size check is therefore looser than the
+requirement; the design is compared with 38,000 above.
+
+## Using it
+
+The test command, which CI runs:
+
+    make ci
+
+It runs `signoff run signoff/hull_eq.toml --only lock,design,bench,mutants`,
+the flow through placement, the early sign-off on the placed database, the
+cell-list and floorplan checks and each check's bad input. Other targets:
+`make place` (flow through detailed placement), `make cases` regenerates the
+test vectors from the model, `bash scripts/bench/throughput.sh` measures the
+burst interval at BMU_COUNT 4, 8 and 16.
+
+Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF
+PASS is signed off), Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus
+Verilog 13, KLayout and Python 3, and the sky130A PDK with
+sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file; `hull_eq.sv` is the top |
+| `model/` | bit-exact reference model, burst generator, model self-tests |
+| `tests/cases/` | generated test vectors (with their generator) and bad inputs for the own checks |
+| `tb/` | the self-checking testbench, SRAM simulation models, unit benches |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and the pin-order file |
+| `scripts/` | cell list and its check, floorplan check, throughput script |
+| `signoff/` | sign-off configuration, the specification's limits, pending items |
+| `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), review table, integration notes |
+| `runs/` | runs table and run records |
+
+## Open items
+
+- Clock trees, routing, fill, GDS and a full sign-off run in both modes.
+  Every check that needs them is listed in `signoff/pending`.
+- The SRAM address and mask pins' 0.04 ns slew limit, which no cell meets at
+  ss; the flow times with views that leave it out until a routed run shows
+  which pins to list.
+- Eight mutants survive; each is argued equivalent or not observable at the
+  ports in the verification section of the specification.
+- The window rule picks a sidelobe window on about 0.25% of noise-free bursts
+  in model runs (specification, timing window).
