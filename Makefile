@@ -12,7 +12,7 @@ OPENROAD := openroad -exit -no_init -no_splash
 KIT := $(PDK_ROOT)/sky130A/libs.ref
 RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
-.PHONY: all flow ci cells synth floorplan macros pins pdn tap scan place picture \
+.PHONY: all flow ci cells synth floorplan macros pins pdn tap scan place picture cts global_route route final gds final-picture \
 	check-cells check-cells-bad check-floorplan check-floorplan-bad signoff-ci signoff-early clean-flow
 
 all: flow
@@ -66,6 +66,36 @@ place: scan
 		$(OPENROAD_INPUTS) $(FLOW)/scan.odb \
 		-- env TIMING_DRIVEN=$(TIMING_DRIVEN) $(OPENROAD) flow/place.tcl
 
+# CLOCK TREE, ROUTING AND FINAL VIEWS
+cts: place
+	@$(STAGE) cts $(FLOW)/cts.odb -- flow/cts.tcl constraints/func.sdc $(OPENROAD_INPUTS) $(FLOW)/place.odb \
+		-- $(OPENROAD) flow/cts.tcl
+
+SRAM_LEFS := $(FLOW)/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(FLOW)/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+global_route: cts
+	@$(STAGE) sram_lef $(FLOW)/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef -- flow/sram_lef.py \
+		-- python3 flow/sram_lef.py --out $(FLOW)/sram
+	@$(STAGE) global_route $(FLOW)/global_route.odb -- flow/global_route.tcl constraints/func.sdc $(OPENROAD_INPUTS) \
+		$(FLOW)/cts.odb $(SRAM_LEFS) \
+		-- $(OPENROAD) flow/global_route.tcl
+
+route: global_route
+	@$(STAGE) route $(FLOW)/route.odb -- flow/route.tcl $(OPENROAD_INPUTS) $(FLOW)/global_route.odb \
+		-- $(OPENROAD) flow/route.tcl
+
+final: route
+	@$(STAGE) final $(FLOW)/final.odb -- flow/final.tcl constraints/func.sdc $(OPENROAD_INPUTS) $(FLOW)/route.odb \
+		-- $(OPENROAD) flow/final.tcl
+
+gds: final
+	@$(STAGE) gds $(FLOW)/final.gds -- flow/gds.py $(FLOW)/final.def \
+		-- klayout -zz -rd def_path=$(FLOW)/final.def -rd gds_path=$(FLOW)/final.gds -r flow/gds.py
+	python3 scripts/cells/check_cells.py $(FLOW)/final.v $(FLOW)/final.def $(FLOW)/final.gds
+
+final-picture: final
+	@$(STAGE) final_picture $(FLOW)/final.png -- flow/picture.py $(FLOW)/final.def \
+		-- klayout -zz -rd def_path=$(FLOW)/final.def -rd png_path=$(FLOW)/final.png -r flow/picture.py
+
 picture: place
 	@$(STAGE) picture $(FLOW)/place.png -- flow/picture.py $(FLOW)/place.def \
 		-- klayout -zz -rd def_path=$(FLOW)/place.def -rd png_path=$(FLOW)/place.png -r flow/picture.py
@@ -97,12 +127,31 @@ check-floorplan-bad: place
 
 # SIGN-OFF
 signoff-ci:
-	signoff run signoff/hull_eq.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci
+	signoff run signoff/hull_eq.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 
 signoff-early: place
 	signoff run signoff/hull_eq.toml --early $(FLOW)/place.odb --out build/signoff/early
 
-ci: signoff-ci check-cells-bad place check-cells signoff-early check-floorplan check-floorplan-bad
+ci: signoff-ci check-xcheck check-xcheck-bad check-cells-bad place check-cells signoff-early check-floorplan check-floorplan-bad
 
 clean-flow:
 	rm -rf $(FLOW) $(CELLS)
+
+# SCAN SHIFT AND FOUR-STATE SIMULATIONS
+.PHONY: check-scan check-scan-bad check-xcheck check-xcheck-bad
+
+SCAN_NETLIST ?= $(FLOW)/place.v
+
+check-scan: place
+	python3 scripts/scan/run_scan.py $(SCAN_NETLIST) --chains $(FLOW)/scan_chains.txt
+
+# Two flops of chain 3 swapped and chain 5 cut, from tests/cases/scan_faults.txt, must each fail.
+check-scan-bad: place
+	python3 scripts/scan/run_scan.py $(SCAN_NETLIST) --chains $(FLOW)/scan_chains.txt --bad
+
+check-xcheck:
+	python3 scripts/xcheck/run_xcheck.py
+
+# The RTL patched by tests/cases/xcheck_sb_valid_reset.patch must fail.
+check-xcheck-bad:
+	python3 scripts/xcheck/run_xcheck.py --bad

@@ -89,12 +89,14 @@ module eq_bmu #(
     function automatic logic [4:0][18:0] square_rows(input logic [7:0] value, input logic negative);
         logic [7:0][18:0] single;
         logic [4:0][18:0] rows;
+        logic [18:0] row;
         for (int i = 0; i < 8; i++) begin
-            single[i] = '0;
-            single[i][2*i] = value[i];
+            row = '0;
+            row[2*i] = value[i];
             for (int j = i + 1; j < 8; j++) begin
-                single[i][i+j+1] = value[i] & value[j];
+                row[i+j+1] = value[i] & value[j];
             end
+            single[i] = row;
         end
 
         // Rows i and i+5 do not overlap, so eight rows fit in five

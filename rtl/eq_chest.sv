@@ -164,7 +164,9 @@ module eq_chest (
 
     always_ff @(posedge clk) begin
         if (lag_complete && !taps_pass) begin
-            search_value <= lag_value;
+            for (int c = 0; c < 4; c++) begin
+                search_value[c] <= lag_value[c];
+            end
         end
     end
 

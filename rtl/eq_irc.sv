@@ -168,7 +168,7 @@ module eq_irc (
                         slot <= slot + 5'd1;
                     end
                     if (slot == 5'd5 && step == 4'd3) begin
-                        state <= whiten_pass ? TABLE : SHIFT;
+                        state <= state_t'(whiten_pass ? TABLE : SHIFT);
                         entry <= '0;
                     end
                 end
@@ -276,9 +276,13 @@ module eq_irc (
 
     always_ff @(posedge clk) begin
         if (state == COVARIANCE && slot < 5'd16 && step >= 4'd3) begin
-            error <= error_next;
+            for (int c = 0; c < 4; c++) begin
+                error[c] <= error_next[c];
+            end
             if (step == 4'd7) begin
-                error_hold <= error_next;
+                for (int c = 0; c < 4; c++) begin
+                    error_hold[c] <= error_next[c];
+                end
             end
         end
     end

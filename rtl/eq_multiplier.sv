@@ -27,15 +27,17 @@ module eq_multiplier #(
     function automatic logic [ROWS-1:0][PRODUCT_WIDTH-1:0] partial_rows(input logic [A_WIDTH-1:0] x,
                                                                        input logic [B_WIDTH-1:0] y);
         logic [ROWS-1:0][PRODUCT_WIDTH-1:0] rows;
+        logic [PRODUCT_WIDTH-1:0] row;
         for (int j = 0; j < B_WIDTH; j++) begin
-            rows[j] = '0;
+            row = '0;
             for (int i = 0; i < A_WIDTH; i++) begin
                 if ((i == A_WIDTH - 1) != (j == B_WIDTH - 1)) begin
-                    rows[j][i+j] = !(x[i] & y[j]);
+                    row[i+j] = !(x[i] & y[j]);
                 end else begin
-                    rows[j][i+j] = x[i] & y[j];
+                    row[i+j] = x[i] & y[j];
                 end
             end
+            rows[j] = row;
         end
         rows[B_WIDTH] = (PRODUCT_WIDTH'(1) << (PRODUCT_WIDTH - 1)) + (PRODUCT_WIDTH'(1) << (A_WIDTH - 1))
                         + (PRODUCT_WIDTH'(1) << (B_WIDTH - 1));

@@ -142,7 +142,7 @@ module eq_whiten #(
         // Products of the last phase are used as they leave the multiplier, the others wait.
         for (genvar visit = 0; visit < STEP_CYCLES; visit++) begin : g_visit
             if (visit == STEP_CYCLES - 1) begin : g_direct
-                assign cross_value[visit*LANES+lane] = product;
+                always_comb cross_value[visit*LANES+lane] = product;
             end else begin : g_held
                 always_ff @(posedge clk) begin
                     if (phase == phase_after(visit + 3)) begin
@@ -220,7 +220,7 @@ module eq_whiten #(
 
         for (genvar visit = 0; visit < STEP_CYCLES; visit++) begin : g_visit
             if (visit == STEP_CYCLES - 1) begin : g_direct
-                assign gain_value[visit*LANES+lane] = scaled;
+                always_comb gain_value[visit*LANES+lane] = scaled;
             end else begin : g_held
                 always_ff @(posedge clk) begin
                     if (phase == phase_after(visit + 3)) begin
