@@ -632,10 +632,34 @@ is 45% after global placement at RTL freeze. The outline follows:
   is about 1,730 um wide and 2,595 um tall.
 - Die: about 1,760 x 2,640 um with the core margin.
 
-The die is an estimate until RTL freeze, when it is recomputed from the
-measured cell area. The first synthesis at ``BMU_COUNT`` = 4 gave 0.49 mm² of
-cells before scan, clock tree and repair buffers, so the final figure is
-expected to exceed the 0.50 mm² assumed here.
+The die was an estimate until RTL freeze, when it was recomputed from the
+measured cell area (see *RTL freeze* below).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit fe64e54. After it, an RTL change needs a reason
+from a report, a review or a failing test. The figures at freeze come from
+the flow's placement at ``BMU_COUNT`` = 4 (run 2). The RTL changed between
+that run and the freeze only in form, to let Icarus compile it, and the unit
+benches and the testbench gave the same results before and after.
+
+=====================================  ==============================
+Figure                                 Value at freeze
+=====================================  ==============================
+standard cells after synthesis         51,284 (0.496 mm²)
+cell area after placement              545,984 um² (taps 51,977 um²)
+macro area                             1,519,579 um²
+utilization after placement            45.0%
+core                                   1767.3 x 2662.9 um (4.706 mm²)
+die, 1.5:1, west edge long             1794.9 x 2692.4 um
+cell density outside the macros        16.8%
+=====================================  ==============================
+
+The cell area came out larger than the 0.50 mm² assumed above, because the
+delay-driven mapping that closes timing costs about 18% of area. The die is
+therefore about 2% wider and taller than the first estimate. The strip east of
+the macro rows is 1767.3 - (150 + 683.1 + 60 + 683.1) = about 191 um.
 
 We read 45% this way on purpose. Read as cell density in the area that the
 macros leave, it would give a core of 2.63 mm² (1,324 x 1,986 um) in which the

@@ -9,8 +9,9 @@ with per-survivor feedback of the fifth tap, and sends 116 six-bit soft bits
 with a timing offset and an SNR code to the channel decoder. It is built for
 sky130hd at 78 MHz on the fab's approved cell list, with six SRAM macros.
 
-**Status: not signed off.** The design is placed at full size; clock tree,
-routing and a full sign-off run are the next work (see Open items).
+**Status: not signed off.** The RTL is frozen at commit fe64e54. The design
+is placed at full size; clock tree, routing and a full sign-off run are the
+next work (see Open items).
 
 <img src="runs/r02_placement.png" width="240" alt="placed hull_eq: survivor SRAMs at the top, sample SRAMs in the middle, statistics SRAMs at the bottom, logic in the bands between">
 
