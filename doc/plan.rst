@@ -932,8 +932,23 @@ the specification supports for any of them.
 The branch ``snr_value > 255`` in ``eq_irc`` cannot be taken, because the SNR
 code is at most 255 - 64 = 191 before saturation. It stays uncovered.
 
-Still to run: gate-level simulation and every later sign-off check, and the
-project's own scan-shift and four-state simulations.
+The project's own simulations (``make check-scan`` and ``make check-xcheck``,
+each with a ``-bad`` target that must fail) ran at commit fe64e54:
+
+- Scan shift, on the placed netlist in Icarus with the kit's cell models:
+  both clocks at 50 ns with ``scan_mode`` and ``scan_en`` high, a walking one,
+  a walking zero and 256 random bits through each of the eight chains (366
+  ``pclk`` flops, 853 or 854 ``clk`` flops). Each ``scan_out`` matched its input
+  delayed by the chain's length, and every flop held the bit expected at its
+  position. A swapped pair of flops and a cut chain each failed it. It has
+  not been run on a netlist with a clock tree yet.
+- Four-state, on the RTL in Icarus with every flop starting unknown: both
+  resets at their minimum lengths, 700 idle cycles and nine APB reads. No
+  control output (``rx_ready``, ``sb_valid``, ``sb_first``, ``sb_last``,
+  ``apb_pready``, ``apb_pslverr``, ``scan_out``) was unknown at any sampled edge
+  after the resets. A copy with the reset of ``sb_valid`` removed failed it.
+
+Still to run: gate-level simulation and every later sign-off check.
 
 Error rates of the model
 ------------------------
