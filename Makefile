@@ -155,3 +155,38 @@ check-xcheck:
 # The RTL patched by tests/cases/xcheck_sb_valid_reset.patch must fail.
 check-xcheck-bad:
 	python3 scripts/xcheck/run_xcheck.py --bad
+
+# HAND-OFF VIEWS
+HANDOFF := build/handoff
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+.PHONY: handoff check-handoff-bad
+
+handoff: gds
+	@$(STAGE) handoff_abstract $(HANDOFF)/hull_eq.lef -- flow/abstract_lef.tcl flow/setup.tcl $(FLOW)/final.odb \
+		-- $(OPENROAD) flow/abstract_lef.tcl
+	@for corner in $(HANDOFF_CORNERS); do \
+		$(STAGE) handoff_$$corner $(HANDOFF)/hull_eq_$$corner.lib -- flow/timing_model.tcl flow/setup.tcl \
+			constraints/func.sdc $(FLOW)/final.odb \
+			-- env CORNER=$$corner $(OPENROAD) flow/timing_model.tcl || exit 1; \
+	done
+	@for mode in func shift; do \
+		$(STAGE) handoff_$$mode $(HANDOFF)/hull_eq_$$mode.sdc -- flow/handoff_sdc.tcl flow/setup.tcl constraints/$$mode.sdc \
+			$(HANDOFF)/clock_arrival_ss_100C_1v60.txt $(HANDOFF)/clock_arrival_ff_n40C_1v95.txt \
+			$(HANDOFF)/hull_eq_ss_100C_1v60.spef $(FLOW)/final.odb \
+			-- env MODE=$$mode $(OPENROAD) flow/handoff_sdc.tcl || exit 1; \
+	done
+	cp $(FLOW)/final.gds $(HANDOFF)/hull_eq.gds
+	$(OPENROAD) flow/check_handoff.tcl
+
+# An abstract without sb_ready must fail the hand-off check.
+check-handoff-bad: handoff
+	rm -rf $(HANDOFF)/work/bad && mkdir -p $(HANDOFF)/work/bad
+	for file in $(HANDOFF)/hull_eq*; do ln -s $$(realpath $$file) $(HANDOFF)/work/bad/; done
+	rm $(HANDOFF)/work/bad/hull_eq.lef
+	sed '/^  PIN sb_ready$$/,/^  END sb_ready$$/d' $(HANDOFF)/hull_eq.lef > $(HANDOFF)/work/bad/hull_eq.lef
+	@if HANDOFF_DIR=$(HANDOFF)/work/bad $(OPENROAD) flow/check_handoff.tcl > $(HANDOFF)/work/bad/check.log 2>&1; then \
+		echo "check_handoff.tcl passed an abstract without sb_ready"; exit 1; \
+	else \
+		grep "abstract: missing sb_ready" $(HANDOFF)/work/bad/check.log; \
+		echo "check_handoff.tcl failed on the broken abstract as expected"; \
+	fi

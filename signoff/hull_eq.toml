@@ -3,6 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
 
 [[mode]]
 name = "func"
@@ -12,11 +14,14 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The flow's copies of the kit's LEFs add a gate area to every input pin, which the kit leaves out.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -63,3 +68,13 @@ scheme = "qualified"
 from = ["u_cdc.status_snapshot"]
 to = ["status_core_ready", "status_counters"]
 reason = "The core holds the snapshot while the synchronized acknowledge lets the register file copy it."
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "Registers are decoded on apb_paddr[11:2], and the widest writable field is the 26-bit training code, so these bits are ignored by every write."
+
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[26]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "No register has a field at these bits and the ID value has 0 there, so they read 0 at every address."
