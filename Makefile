@@ -12,7 +12,7 @@ OPENROAD := openroad -exit -no_init -no_splash
 KIT := $(PDK_ROOT)/sky130A/libs.ref
 RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
-.PHONY: all flow ci cells synth floorplan macros pins pdn tap scan place picture cts global_route route final gds final-picture \
+.PHONY: all flow ci cells synth floorplan macros pins pdn tap scan place picture cts global_route route eco final gds final-picture \
 	check-cells check-cells-bad check-floorplan check-floorplan-bad signoff-ci signoff-early clean-flow
 
 all: flow
@@ -83,8 +83,16 @@ route: global_route
 	@$(STAGE) route $(FLOW)/route.odb -- flow/route.tcl $(OPENROAD_INPUTS) $(FLOW)/global_route.odb \
 		-- $(OPENROAD) flow/route.tcl
 
-final: route
-	@$(STAGE) final $(FLOW)/final.odb -- flow/final.tcl constraints/func.sdc $(OPENROAD_INPUTS) $(FLOW)/route.odb \
+# The ECO repairs the routed database against the parasitics of a sign-off run on it, so that
+# run must have extracted the route stage's layout first.
+SIGNOFF_PARASITICS ?= build/signoff/full/parasitics
+eco: route
+	@$(STAGE) eco $(FLOW)/eco.odb -- flow/eco.tcl constraints/func.sdc $(OPENROAD_INPUTS) $(FLOW)/route.odb \
+		$(SIGNOFF_PARASITICS)/ss_100C_1v60.spef $(SIGNOFF_PARASITICS)/ff_n40C_1v95.spef \
+		-- env SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS) $(OPENROAD) flow/eco.tcl
+
+final: eco
+	@$(STAGE) final $(FLOW)/final.odb -- flow/final.tcl constraints/func.sdc $(OPENROAD_INPUTS) $(FLOW)/eco.odb \
 		-- $(OPENROAD) flow/final.tcl
 
 gds: final

@@ -5,22 +5,19 @@ set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# EXTRACTED PARASITICS
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
-write_spef $flow_dir/eco_start.spef
-read_spef $flow_dir/eco_start.spef
+# SIGN-OFF PARASITICS
+# Each corner takes the parasitics that sign-off extracted from the routed database. Extracting
+# in this session would bend the router's patches into wires that it cannot read again (DRT-1010).
+set parasitics $::env(SIGNOFF_PARASITICS)
+read_spef -corner ss $parasitics/ss_100C_1v60.spef
+read_spef -corner ff $parasitics/ff_n40C_1v95.spef
 puts "routed: setup ss [format %.3f [sta::worst_slack -corner ss -max]] ns, hold ff [format %.3f [sta::worst_slack -corner ff -min]] ns"
 
 # PLACEMENT BEFORE THE ECO
-# Every cell is locked, so that detailed placement moves only what the repair adds or resizes.
 remove_fillers
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
 }
 
 # REPAIR
@@ -37,11 +34,7 @@ repair_timing -hold -hold_margin 0.03
 set_case_analysis 0 [get_ports scan_en]
 
 # LEGALIZE THE CHANGES
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock] && ![$inst isDoNotTouch]} {
-        $inst setPlacementStatus PLACED
-    }
-}
+# Unchanged cells are locked, so that detailed placement moves only what the repair added or resized.
 set moved {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -66,8 +59,10 @@ set rerouted 0
 foreach inst $moved {
     foreach pin [$inst getITerms] {
         set net [$pin getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL" && $wire ne ""} {
+            odb::dbWire_destroy $wire
             incr rerouted
         }
     }

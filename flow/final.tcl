@@ -1,5 +1,5 @@
 source flow/setup.tcl
-load_checkpoint route
+load_checkpoint eco
 set block [ord::get_db_block]
 
 # FINAL VIEWS
