@@ -83,13 +83,18 @@ route: global_route
 	@$(STAGE) route $(FLOW)/route.odb -- flow/route.tcl $(OPENROAD_INPUTS) $(FLOW)/global_route.odb \
 		-- $(OPENROAD) flow/route.tcl
 
-# The ECO repairs the routed database against the parasitics of a sign-off run on it, so that
-# run must have extracted the route stage's layout first.
-SIGNOFF_PARASITICS ?= build/signoff/full/parasitics
+# The ECO extracts the route stage's layout with the sign-off rules, one corner a session.
+ECO_PARASITICS := $(FLOW)/eco_parasitics
+ECO_CORNERS := ss_100C_1v60 ff_n40C_1v95
 eco: route
-	@$(STAGE) eco $(FLOW)/eco.odb -- flow/eco.tcl constraints/func.sdc $(OPENROAD_INPUTS) $(FLOW)/route.odb \
-		$(SIGNOFF_PARASITICS)/ss_100C_1v60.spef $(SIGNOFF_PARASITICS)/ff_n40C_1v95.spef \
-		-- env SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS) $(OPENROAD) flow/eco.tcl
+	@for corner in $(ECO_CORNERS); do \
+		$(STAGE) eco_parasitics_$$corner $(ECO_PARASITICS)/$$corner.spef -- flow/eco_parasitics.tcl flow/setup.tcl \
+			$(FLOW)/route.odb \
+			-- env CORNER=$$corner $(OPENROAD) flow/eco_parasitics.tcl || exit 1; \
+	done
+	@$(STAGE) eco $(FLOW)/eco.odb -- flow/eco.tcl constraints/func.sdc constraints/shift.sdc $(OPENROAD_INPUTS) \
+		$(FLOW)/route.odb $(foreach corner,$(ECO_CORNERS),$(ECO_PARASITICS)/$(corner).spef) \
+		-- $(OPENROAD) flow/eco.tcl
 
 final: eco
 	@$(STAGE) final $(FLOW)/final.odb -- flow/final.tcl constraints/func.sdc $(OPENROAD_INPUTS) $(FLOW)/eco.odb \
@@ -198,3 +203,16 @@ check-handoff-bad: handoff
 		grep "abstract: missing sb_ready" $(HANDOFF)/work/bad/check.log; \
 		echo "check_handoff.tcl failed on the broken abstract as expected"; \
 	fi
+
+# FULL SIGN-OFF
+# Every check runs even when an earlier one fails, and the target fails if any did.
+.PHONY: signoff
+signoff: gds final-picture
+	@status=0; \
+	signoff run signoff/hull_eq.toml -j 8 --out build/signoff/full || status=1; \
+	python3 scripts/cells/check_cells.py $(FLOW)/synth.v $(FLOW)/place.v $(FLOW)/final.v $(FLOW)/final.def $(FLOW)/final.gds || status=1; \
+	openroad -python -exit -no_splash scripts/floorplan/check_floorplan.py $(FLOW)/final.odb || status=1; \
+	python3 scripts/scan/run_scan.py $(FLOW)/final.v --chains $(FLOW)/scan_chains.txt || status=1; \
+	python3 scripts/xcheck/run_xcheck.py || status=1; \
+	$(MAKE) --no-print-directory check-cells-bad check-floorplan-bad check-scan-bad check-xcheck-bad || status=1; \
+	exit $$status

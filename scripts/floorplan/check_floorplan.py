@@ -53,8 +53,9 @@ def clock_port(pin):
     return ""
 
 
+# Hold repair puts delay cells into scan paths, so they count as buffers when a chain is traced.
 def is_buffer(inst):
-    return re.search(r"__(buf|clkbuf)_\d+$", inst.getMaster().getName()) is not None
+    return re.search(r"__(buf|clkbuf|dlygate\w+|dlymetal\w+|clkdlybuf\w+)_\d+$", inst.getMaster().getName()) is not None
 
 
 def forward_loads(net, seen=None):
@@ -222,8 +223,8 @@ def check_pin_inverters(macros, dbu):
                 reach = (abs(spot.xMin() - cell.xMin()) + abs(spot.yMin() - cell.yMin())) / dbu
                 check(reach <= INVERTER_REACH_UM, "register %s is %.1f um from its pin inverter" % (register.getInst().getName(), reach))
             if check(feed is not None, "inverter %s has no input" % inverter.getName()):
-                loads = [other for other in feed.getITerms()
-                         if not other.isOutputSignal() and other.getMTerm().getName() != "SCD"]
+                # Antenna diodes and the next flop's scan input may share the register's output.
+                loads = [other for other in forward_loads(feed) if other.getMTerm().getName() not in ("SCD", "DIODE")]
                 check(len(loads) == 1, "register behind %s also drives %d other pins" % (label, len(loads) - 1))
             check(inverter.getPlacementStatus() in ("FIRM", "LOCKED"), "inverter %s is not fixed" % inverter.getName())
             shape = pin.getBBox()
