@@ -2,7 +2,7 @@
 
 module hull_eq_scan_tb;
 
-    // CHAIN_COUNT, LONGEST, chain_length and check_contents come from the chain listing.
+    // CHAIN_COUNT, LONGEST, chain_length, chain_inverted and check_contents come from the traced chains.
     `include "scan_chains.svh"
 
     localparam real SCAN_PERIOD = 50.0;     // 20 MHz on both clock ports
@@ -93,9 +93,9 @@ module hull_eq_scan_tb;
     int contents_errors = 0;
 
     task automatic check_flop(input int chain, input int position, input string name, input logic value,
-                              input int t);
+                              input logic inverted, input int t);
         logic expected;
-        expected = stream[chain][t-1-position];
+        expected = stream[chain][t-1-position] ^ inverted;
         if (value !== expected) begin
             contents_errors++;
             if (contents_errors <= REPORT_LIMIT) begin
@@ -120,8 +120,8 @@ module hull_eq_scan_tb;
         for (int t = 0; t < SHIFT_CYCLES; t++) begin
             @(negedge clk);
             for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
-                observed[chain][t] = scan_out[chain];
-                if (t >= chain_length[chain] && scan_out[chain] !== stream[chain][t-chain_length[chain]]) begin
+                observed[chain][t] = scan_out[chain] ^ chain_inverted[chain];
+                if (t >= chain_length[chain] && observed[chain][t] !== stream[chain][t-chain_length[chain]]) begin
                     mismatches[chain]++;
                 end
             end
