@@ -10,25 +10,30 @@ with a timing offset and an SNR code to the channel decoder. It is built for
 sky130hd at 78 MHz on the fab's approved cell list, with six SRAM macros.
 
 **Status: not signed off.** The RTL is frozen at commit fe64e54. The design
-is placed at full size; clock tree, routing and a full sign-off run are the
-next work (see Open items).
+is routed at full size with a GDS that passes the kit's DRC and LVS, and the
+last sign-off runs still fail on the items in `signoff/pending` (see Open
+items).
 
-<img src="runs/r02_placement.png" width="240" alt="placed hull_eq: survivor SRAMs at the top, sample SRAMs in the middle, statistics SRAMs at the bottom, logic in the bands between">
+<img src="runs/r04_eco.png" width="240" alt="routed hull_eq: survivor SRAMs at the top, sample SRAMs in the middle, statistics SRAMs at the bottom, logic in the bands between">
 
 ## Targets and measured results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | 12.82 ns, WNS >= 0 | +1.58 ns at placement (ideal clocks, no routing) | run 2, commit b7fef9b |
-| Hold at ff, 1.95 V, -40 C, 50 ps | >= 0 | +0.050 ns at placement (ideal clocks) | run 2, commit b7fef9b |
+| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | 12.82 ns, setup slack >= 0 | +0.028 ns (func), +2.241 ns (shift, 50 ns) | sign-off, run 4, commit 06b53e4 |
+| Hold at ff, 1.95 V, -40 C, 50 ps | >= 0 | +0.033 ns, both modes | sign-off, run 4 |
 | Burst interval, sustained | <= 1,600 cycles | 1,353 cycles at BMU_COUNT 4 (1,053 at 8, 902 at 16) | testbench workload, commit 38f6212 |
 | Front-end time | <= 900 cycles | 731 cycles | front-end unit bench, commit ea981cc |
 | Size | about 38,000 cells | 51,284 cells after synthesis at BMU_COUNT 4 | run 2, commit b7fef9b |
-| Outline | 1.5:1, west edge long, 45% utilization | 1794.9 x 2692.4 um die, 45.0% | run 2, commit b7fef9b |
-| Testbench | every soft bit and field equal to the model | 10 runs pass | `signoff run --only bench`, commit 52430fd |
-| Coverage | 90% of lines and branches | 99.85% lines, 99.46% branches | `signoff run --only coverage`, commit 52430fd |
-| Mutants | 26 of 30 and 14 of 20 caught | 26 of 30 (one set aside) and 16 of 20 | `signoff run --only mutants`, commit 52430fd |
-| Removed cells in any netlist | none | none in the synthesized and placed netlists | `scripts/cells/check_cells.py`, run 2 |
+| Outline | 1.5:1, west edge long, 45% utilization at RTL freeze | 1794.9 x 2692.4 um die, 45.0% after placement, 46.3% routed | runs 2 and 4 |
+| Static IR drop, 5 mW per SRAM | <= 3% per rail | 0.044% | sign-off, run 4 |
+| DRC and LVS on the GDS | clean | clean | sign-off, run 4 |
+| Removed cells in any netlist or the GDS | none | none in the synthesized, placed and final netlists and the GDS | `scripts/cells/check_cells.py`, run 4 |
+| West-edge pin order | as `flow/pin_order.txt` | holds on the placed and routed databases | `scripts/floorplan/check_floorplan.py` |
+| Testbench | every soft bit and field equal to the model | 10 runs pass on RTL, synthesized and final netlists | sign-off bench and gatesim, run 3 |
+| Coverage | 90% of lines and branches | 99.85% lines, 99.46% branches | sign-off coverage, commit 52430fd |
+| Mutants | 26 of 30 and 14 of 20 caught | 26 of 30 (one set aside) and 16 of 20 | sign-off mutants, commit 52430fd |
+| Clock and electrical limits | met | port-register skew 1.566 ns (0.5 allowed), clock-pin slew 268 ps (150 allowed), 73 pins over 1.5 ns slew | sign-off, run 4 |
 
 The specification's limits file plans 76,000 cells, twice the requirements'
 estimate of about 38,000. The size check is therefore looser than the
@@ -69,11 +74,26 @@ sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
 
 ## Open items
 
-- Clock trees, routing, fill, GDS and a full sign-off run in both modes.
-  Every check that needs them is listed in `signoff/pending`.
-- The SRAM address and mask pins' 0.04 ns slew limit, which no cell meets at
-  ss; the flow times with views that leave it out until a routed run shows
-  which pins to list.
+Each item below stands in `signoff/pending` with its figure.
+
+- Port-register clock skew (1.566 ns at ss against 0.5 ns) and the clock-pin
+  slew at the core reset synchronizer (268 ps against 150 ps) need changes to
+  the clock tree.
+- The `scan_en` trunk (73 pins over 1.5 ns slew at ss), two loads on new nets
+  and the read-data load of one SRAM (32.69 fF against 27.56 fF) need one more
+  ECO pass extracted from the routed layout.
+- `scan_en` launched from the other shift clock is false-pathed, because the
+  specification's 10 ns input budget alone fills the 10 ns crossing bound. The
+  crossing check fails on these paths until the budget and the bound are
+  settled in the specification.
+- The 128 SRAM address and mask pins cannot meet the kit's 0.04 ns slew limit
+  from a clkinv_16 at the pin (0.093 to 0.269 ns at ss); each is listed under
+  `[[timing.macro_pin]]` with its figure.
+- On the routed layout after the second ECO, the 128 SRAM pin inverters are
+  no longer fixed and 56 of them sit 25 to 52 um from their pins, which the
+  floorplan check reports (`floorplan_check` in `signoff/pending`).
+- The whole flow has not been rerun from a clean checkout to GDS with the
+  final scripts (`make signoff` does it).
 - Eight mutants survive; each is argued equivalent or not observable at the
   ports in the verification section of the specification.
 - The window rule picks a sidelobe window on about 0.25% of noise-free bursts
