@@ -111,7 +111,9 @@ made. None of the flow's checks past placement has run yet.
        macro port are written in the floorplan script.
      - floorplan check in CI, and zero global-route overflow at the macro
        edges
-     - not run yet
+     - passes: the floorplan check passes on the placed design in CI, and
+       global routing ended with zero overflow (run 3). The strip east of the
+       macro rows is about 191 um.
    * - B2
      - The outline rested on one reading of 45%. Read as density in the area
        that the macros leave, the core would be 1,324 x 1,986 um, where
@@ -120,7 +122,8 @@ made. None of the flow's checks past placement has run yet.
      - Utilization counts cells, taps and macros over the core, as the flow
        and sign-off do. The reason is stated and both figures are reported.
      - utilization script at RTL freeze
-     - not run yet
+     - passes: 45.0% after placement at freeze (run 2), 16.8% as density
+       outside the macros, both printed by the floorplan check
    * - B3
      - The block is the source on the soft-output stream. A registered
        ``sb_ready`` acts a cycle late, so a one-cycle stall in mid-burst loses
@@ -131,7 +134,8 @@ made. None of the flow's checks past placement has run yet.
        two-entry skid buffer, and APB uses one wait state.
      - backpressure run with a random ``sb_ready``, and placed timing of that
        path
-     - backpressure run passes, placed timing not run yet
+     - passes: backpressure run, and the ``sb_ready`` path has +2.67 ns of
+       slack at placement (run 2)
    * - B4
      - The SDC cannot relax the macros' 0.04 ns slew limit on the 128 address
        and write-mask pins, since the timer keeps the tighter limit.
@@ -140,7 +144,10 @@ made. None of the flow's checks past placement has run yet.
        a routed run shows cannot meet the limit is listed with its measured
        slew.
      - electrical check at ss on the routed design
-     - not run yet
+     - the routed runs show the limit cannot be met. After hold delay cells
+       were moved off the pins and every inverter made a clkinv_16, the pins
+       measure 0.093 to 0.269 ns at ss, so all 128 are listed with their
+       figures (run 4)
    * - B5
      - Tap and fill cells have no Liberty view. A list derived from Liberty
        alone leaves one- and two-site gaps unfilled, which breaks the n-well
@@ -149,9 +156,9 @@ made. None of the flow's checks past placement has run yet.
      - The cell-list script also reads the LEF names and keeps tap, fill and
        decap cells explicitly.
      - cell-list check, seen to fail once on a bad input, and DRC after fill
-     - the check passed on the synthesized and placed netlists and the placed
-       DEF of a flow run through placement. The bad-input case and DRC after
-       fill have not run yet.
+     - passes: the check fails on its bad input (a netlist with a2bb2o_1) in
+       every CI run, passes on the synthesized, placed and final netlists and
+       the GDS, and the kit's DRC finds nothing after fill (runs 3 and 4)
    * - R1
      - Three descriptors are not enough when the decoder stalls. Bursts then
        wait in the output buffer, both survivor halves, both sample halves and
