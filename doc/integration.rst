@@ -25,7 +25,9 @@ Clocks
 
 Both clock ports are on the north edge. The block's timing assumes that each
 is driven by the equivalent of a ``sky130_fd_sc_hd__clkbuf_4``. Clock
-insertion delay at the port registers is to come from the first routed run.
+insertion delay at the registers averages 5.63 ns at ss on the routed
+design (sign-off, run 4). The port registers still spread 1.57 ns around that
+mean against the 0.5 ns that the specification allows, which is open.
 
 Resets
 ------
@@ -66,8 +68,8 @@ Burst router
   ENABLE = 0 also waits for a free sample half at its first beat.
 - The west-edge pin order is the router's order, given in the specification,
   section *Floorplan*, and held in the committed pin-order file. The final
-  layout is checked against that file. The pin coordinates are to come with
-  the LEF abstract.
+  layout is checked against that file (``flow/pin_order.txt``). The pin
+  coordinates come with the LEF abstract that ``make handoff`` writes.
 
 Channel decoder
 ---------------
@@ -93,8 +95,11 @@ Power
 The block's power pins are on met5. Inside the block the grid uses met1 rails
 and met4 and met5 straps, and the static drop is held to 3% per rail, with an
 estimated 5 mW per macro. That limit covers the block alone, and the chip's
-own drop adds to it. Power pin names and locations are to come with the LEF
-abstract, and the block's power figures from the sustained testbench run.
+own drop adds to it. The power pins are VPWR and VGND, on met5 straps
+(97 and 98 pin shapes). On the sustained workload the routed block draws
+89.4 mW at tt, of which sign-off books 53.3 mW to the six macros (it adds the
+specification's 5 mW estimate per macro), and the static drop is 0.044%
+(sign-off, run 4).
 
 Scan
 ----
@@ -105,8 +110,8 @@ Scan
 - There are eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, one for
   the ``pclk`` flops and seven for ``clk``. Each chain stays on one clock, so
   the chip needs no lockup latch at the block boundary.
-- Chain lengths and the chain that holds the ``pclk`` flops are to come from
-  scan insertion.
+- Chain 0 holds the 366 ``pclk`` flops. Chains 1 to 7 hold 853 or 854
+  ``clk`` flops each, 6,338 in all.
 - The scan ports are timed at 20% of the period in and out.
 
 In ``func`` mode ``scan_en`` and ``scan_mode`` must be tied to 0.
@@ -115,18 +120,23 @@ In ``func`` mode ``scan_en`` and ``scan_mode`` must be tied to 0.
 Hand-off
 ========
 
-=========================  ==================================================================  =========
+=========================  ==================================================================  ==================
 View                       Contents                                                            Status
-=========================  ==================================================================  =========
-GDS                        final layout of ``hull_eq`` with the six macros                     to come
-Netlist                    final Verilog netlist                                               to come
-SDC                        one file per mode, ``func`` and ``shift``                           to come
-SPEF                       extracted parasitics of the final layout                            to come
-LEF abstract               outline, pins, blockages and power pins                             to come
-Liberty abstract           port timing at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95          to come
-Pin-order file             west-edge and north-edge pin order                                  to come
+=========================  ==================================================================  ==================
+GDS                        final layout of ``hull_eq`` with the six macros                     built, not signed
+Netlist                    final Verilog netlist                                               built, not signed
+SDC                        one file per mode, ``func`` and ``shift``                           built, not signed
+SPEF                       extracted parasitics of the final layout                            script only
+LEF abstract               outline, pins, blockages and power pins                             script only
+Liberty abstract           port timing at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95          script only
+Pin-order file             west-edge and north-edge pin order                                  ``flow/pin_order.txt``
 Cell-list script           ``scripts/cells/approved_cells.py``                                 in the repository
-=========================  ==================================================================  =========
+=========================  ==================================================================  ==================
+
+``make gds`` builds the GDS and the final netlist, and ``make handoff``
+writes every view into ``build/handoff``. The abstract and timing-model
+scripts have run only on the clock-tree database so far, so the views marked
+"script only" have not been made from the routed layout.
 
 Every view is built by ``make`` from the repository and the installed tools.
 The kit has typical-only Liberty for the SRAM macros, so the Liberty abstract
@@ -149,12 +159,6 @@ buffers, ties) must be drawn from the same list.
 Figures still to come
 =====================
 
-- the die size, an estimate until RTL freeze (see the specification, section
-  *Floorplan*),
-- the cell count after the current area rework (41,476 cells at the first
-  synthesis, against an estimate of about 38,000),
-- pin coordinates and power pin names,
-- clock insertion delay at the port registers,
-- scan chain lengths,
-- power figures from the sustained run,
-- timing and sign-off results.
+- a signed-off layout (the open items stand in ``signoff/pending``),
+- the hand-off views built from the routed layout,
+- clock insertion delay within the port-skew limit.
