@@ -4,16 +4,17 @@ Runs
 One row for each run that decided something. Figures are at ss_100C_1v60
 for setup and ff_n40C_1v95 for hold, and come from the stage named.
 
-===  =======  ======================  =====================  ========  ==============  ========  ===  ==========  ================================================
-Run  Commit   Stage reached           WNS (ns)               TNS (ns)  Hold (ns)       Overflow  DRC  Area (um2)  Record
-===  =======  ======================  =====================  ========  ==============  ========  ===  ==========  ================================================
-1    27ea419  synthesis               not run                not run   not run         not run   n/a  488,000     r01_first_synthesis.rst, BMU_COUNT 4
-2    dcb0fc3  detailed placement      -4.90                  -170.4    not read        not run   n/a  598,000     r02_placement.rst, BMU_COUNT 8, flow uncommitted
-2    b7fef9b  detailed placement      +1.58                  0         +0.050          not run   n/a  545,984     r02_placement.rst, BMU_COUNT 4
-3    384c913  routing, full sign-off  -0.225 (shift -21.07)  -0.954    -0.822 (shift)  0         0    603,286     r03_routed_signoff.rst, sign-off
-3    14d9096  ECO 1                   +0.335 (shift -21.07)  0         -0.822 (shift)  0         0    603,397     r03_routed_signoff.rst, sign-off --only
-4    06b53e4  ECO 2                   +0.028 (shift +2.241)  0         +0.033          0         0    607,609     r04_second_eco.rst, sign-off --only
-===  =======  ======================  =====================  ========  ==============  ========  ===  ==========  ================================================
+===  ========  ======================  =====================  ========  ==============  ========  =======  ==========  ================================================
+Run  Commit    Stage reached           WNS (ns)               TNS (ns)  Hold (ns)       Overflow  DRC      Area (um2)  Record
+===  ========  ======================  =====================  ========  ==============  ========  =======  ==========  ================================================
+1    27ea419   synthesis               not run                not run   not run         not run   n/a      488,000     r01_first_synthesis.rst, BMU_COUNT 4
+2    dcb0fc3   detailed placement      -4.90                  -170.4    not read        not run   n/a      598,000     r02_placement.rst, BMU_COUNT 8, flow uncommitted
+2    b7fef9b   detailed placement      +1.58                  0         +0.050          not run   n/a      545,984     r02_placement.rst, BMU_COUNT 4
+3    384c913   routing, full sign-off  -0.225 (shift -21.07)  -0.954    -0.822 (shift)  0         0        603,286     r03_routed_signoff.rst, sign-off
+3    14d9096   ECO 1                   +0.335 (shift -21.07)  0         -0.822 (shift)  0         0        603,397     r03_routed_signoff.rst, sign-off --only
+4    06b53e4   ECO 2                   +0.028 (shift +2.241)  0         +0.033          0         0        607,609     r04_second_eco.rst, sign-off --only
+5    not kept  ECO 3                   +0.025                 0         -0.440          0         not run  not read    r05_third_eco_discarded.rst, sign-off --only
+===  ========  ======================  =====================  ========  ==============  ========  =======  ==========  ================================================
 
 Area is standard-cell area without macros (1,519,579 um2 for the six SRAMs).
 Hold at placement is with ideal clocks. From run 3 on, WNS is the functional
