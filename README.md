@@ -92,6 +92,9 @@ Each item below stands in `signoff/pending` with its figure.
 - On the routed layout after the second ECO, the 128 SRAM pin inverters are
   no longer fixed and 56 of them sit 25 to 52 um from their pins, which the
   floorplan check reports (`floorplan_check` in `signoff/pending`).
+- A third ECO pass (run 5) cleared the read-data loads and most of the
+  `scan_en` slew but opened a 0.440 ns hold miss and an antenna net, so it was
+  not kept; its record says what the next attempt must add.
 - The whole flow has not been rerun from a clean checkout to GDS with the
   final scripts (`make signoff` does it).
 - Eight mutants survive; each is argued equivalent or not observable at the
