@@ -89,7 +89,7 @@ foreach line $lines {
 }
 set text [join $result "\n"]
 if {[regexp {at_mean_arrival|/opt/signoff|clock_tree_built|\{\*\}} $text]} {
-    error "$source_sdc: a reference to the sign-off helper is left"
+    error "$source_sdc: a reference to the sign-off SDC library is left"
 }
 set delivered $handoff_dir/hull_eq_$mode.sdc
 set handle [open $delivered w]

@@ -8,11 +8,11 @@ python3 "$ROOT/scripts/cells/approved_cells.py" --out "$OUT/cells" > "$OUT/cells
 export UNIT_LIBERTY="$OUT/cells/sky130_fd_sc_hd__ss_100C_1v60.lib"
 export UNIT_OUT="$OUT"
 export UNIT_DELAY_PS=${UNIT_DELAY_PS:-7000}
-HELPERS="$ROOT/rtl/eq_multiplier.sv $ROOT/rtl/eq_divider.sv $ROOT/rtl/eq_sqrt.sv $ROOT/rtl/eq_log2q.sv"
+SUPPORT_RTL="$ROOT/rtl/eq_multiplier.sv $ROOT/rtl/eq_divider.sv $ROOT/rtl/eq_sqrt.sv $ROOT/rtl/eq_log2q.sv"
 
 for top in eq_chest eq_irc; do
     export UNIT_TOP=$top
-    export UNIT_RTL="$HELPERS $ROOT/rtl/$top.sv"
+    export UNIT_RTL="$SUPPORT_RTL $ROOT/rtl/$top.sv"
     yosys -q -l "$OUT/$top.yosys.log" -c "$ROOT/tb/unit/front/synth_unit.tcl"
     sta -no_init -exit -threads 4 "$ROOT/tb/unit/front/sta_unit.tcl" > "$OUT/$top.sta.log" 2>&1
     openroad -no_init -exit -threads 4 "$ROOT/tb/unit/front/place_unit.tcl" > "$OUT/$top.place.log" 2>&1
