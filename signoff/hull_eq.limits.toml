@@ -78,3 +78,9 @@ macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 5.0
 [[goal]]
 figure = "bench_burst_interval_cycles"
 max = 1600
+
+# Outline at RTL freeze: 1.5:1, 45% utilization (1794.9 x 2692.4 um)
+[[goal]]
+figure = "die_area_um2"
+min = 4820000
+max = 4845000
