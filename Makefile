@@ -145,13 +145,13 @@ signoff-ci:
 signoff-early: place
 	signoff run signoff/hull_eq.toml --early $(FLOW)/place.odb --out build/signoff/early
 
-ci: signoff-ci check-xcheck check-xcheck-bad check-cells-bad place check-cells signoff-early check-floorplan check-floorplan-bad
+ci: signoff-ci check-rtl-asserts check-rtl-asserts-bad check-xcheck check-xcheck-bad check-cells-bad place check-cells signoff-early check-floorplan check-floorplan-bad
 
 clean-flow:
 	rm -rf $(FLOW) $(CELLS)
 
 # SCAN SHIFT AND FOUR-STATE SIMULATIONS
-.PHONY: check-scan check-scan-bad check-xcheck check-xcheck-bad
+.PHONY: check-scan check-scan-bad check-xcheck check-xcheck-bad check-rtl-asserts check-rtl-asserts-bad
 
 SCAN_NETLIST ?= $(FLOW)/place.v
 
@@ -168,6 +168,23 @@ check-xcheck:
 # The RTL patched by tests/cases/xcheck_sb_valid_reset.patch must fail.
 check-xcheck-bad:
 	python3 scripts/xcheck/run_xcheck.py --bad
+
+# RTL ASSERTIONS
+# The testbench with the synchronizer and status-snapshot assertions bound to the RTL.
+check-rtl-asserts:
+	bash tb/run_rtl_checks.sh rtl build/rtl_checks
+
+# The status snapshot patched to reload while it is copied must fail.
+check-rtl-asserts-bad:
+	rm -rf build/rtl_checks_bad && mkdir -p build/rtl_checks_bad/rtl
+	cp rtl/eq_cdc.sv build/rtl_checks_bad/rtl/
+	patch -s -p0 -d build/rtl_checks_bad -i $(CURDIR)/tests/cases/rtl_checks_snapshot.patch
+	@if bash tb/run_rtl_checks.sh build/rtl_checks_bad/rtl build/rtl_checks_bad/run > build/rtl_checks_bad/check.log 2>&1; then \
+		echo "run_rtl_checks.sh passed a status snapshot that reloads while it is copied"; exit 1; \
+	else \
+		grep -m 3 FAIL build/rtl_checks_bad/check.log; \
+		echo "run_rtl_checks.sh failed on tests/cases/rtl_checks_snapshot.patch as expected"; \
+	fi
 
 # HAND-OFF VIEWS
 HANDOFF := build/handoff
@@ -214,5 +231,6 @@ signoff: gds final-picture
 	openroad -python -exit -no_splash scripts/floorplan/check_floorplan.py $(FLOW)/final.odb || status=1; \
 	python3 scripts/scan/run_scan.py $(FLOW)/final.v --chains $(FLOW)/scan_chains.txt || status=1; \
 	python3 scripts/xcheck/run_xcheck.py || status=1; \
-	$(MAKE) --no-print-directory check-cells-bad check-floorplan-bad check-scan-bad check-xcheck-bad || status=1; \
+	bash tb/run_rtl_checks.sh rtl build/rtl_checks || status=1; \
+	$(MAKE) --no-print-directory check-cells-bad check-floorplan-bad check-scan-bad check-xcheck-bad check-rtl-asserts-bad || status=1; \
 	exit $$status

@@ -29,6 +29,11 @@ pclk       1      in                  register clock, 40 MHz, asynchronous to ``
 presetn    1      in         async    register file reset, active low
 =========  =====  =========  =======  =====================================================
 
+The reset column of the tables below gives the value of an output while its
+reset is asserted. It applies at once, because every reset asserts
+asynchronously. An output marked "not reset" holds an undefined value until
+it is first written.
+
 Burst input
 -----------
 
@@ -36,7 +41,7 @@ Burst input
 Name        Width  Direction  Clock  Meaning
 ==========  =====  =========  =====  ===================================================================
 rx_valid    1      in         clk    a beat is offered
-rx_ready    1      out        clk    the block takes a beat at the next edge, registered
+rx_ready    1      out        clk    the block takes a beat at the next edge, registered, 0 in reset
 rx_last     1      in         clk    this beat is the 156th of its burst
 rx_i0       12     in         clk    antenna 0 I, two's complement
 rx_q0       12     in         clk    antenna 0 Q
@@ -53,16 +58,20 @@ Soft output
 ==========  =====  =========  =====  ===================================================================
 Name        Width  Direction  Clock  Meaning
 ==========  =====  =========  =====  ===================================================================
-sb_valid    1      out        clk    a beat is offered
+sb_valid    1      out        clk    a beat is offered, 0 in reset
 sb_ready    1      in         clk    the decoder takes the beat at the next edge
-sb_first    1      out        clk    first beat of a burst (beat 0)
-sb_last     1      out        clk    last beat of a burst (beat 14)
-sb_soft     48     out        clk    eight six-bit soft bits
-sb_carrier  5      out        clk    carrier of the burst
-sb_slot     3      out        clk    timeslot of the burst
-sb_timing   4      out        clk    timing offset in symbols, two's complement, -4 to +4
-sb_snr      8      out        clk    SNR code, unsigned, 8 codes per factor of two in power
+sb_first    1      out        clk    first beat of a burst (beat 0), 0 in reset
+sb_last     1      out        clk    last beat of a burst (beat 14), 0 in reset
+sb_soft     48     out        clk    eight six-bit soft bits, not reset
+sb_carrier  5      out        clk    carrier of the burst, not reset
+sb_slot     3      out        clk    timeslot of the burst, not reset
+sb_timing   4      out        clk    timing offset in symbols, two's complement, -4 to +4, not reset
+sb_snr      8      out        clk    SNR code, unsigned, 8 codes per factor of two in power, not reset
 ==========  =====  =========  =====  ===================================================================
+
+``sb_soft`` and the metadata ports are defined only while ``sb_valid`` is 1.
+The metadata ports change when traceback of the next burst starts, before its
+first beat, and ``sb_soft`` changes after the last beat is taken.
 
 Register port
 -------------
@@ -75,10 +84,14 @@ apb_penable  1      in         pclk   access phase
 apb_pwrite   1      in         pclk   1 for a write
 apb_paddr    12     in         pclk   byte address, bits 1:0 ignored
 apb_pwdata   32     in         pclk   write data
-apb_prdata   32     out        pclk   read data
-apb_pready   1      out        pclk   the access ends in this cycle
-apb_pslverr  1      out        pclk   the access failed
+apb_prdata   32     out        pclk   read data, 0 in reset
+apb_pready   1      out        pclk   the access ends in this cycle, 0 in reset
+apb_pslverr  1      out        pclk   the access failed, 0 in reset
 ===========  =====  =========  =====  ==========================================
+
+All three outputs are reset by ``presetn`` only. ``apb_prdata`` and
+``apb_pslverr`` hold their value after an access and are defined only while
+``apb_pready`` is 1. ``apb_prdata`` is 0 for a write and for a failed access.
 
 Test
 ----
@@ -89,10 +102,12 @@ Name        Width  Direction  Clock           Meaning
 scan_en     1      in         clk and pclk    shift enable, also opens every clock gate, 0 in func
 scan_mode   1      in         static          test mode, bypasses both reset synchronizers, 0 in func
 scan_in     8      in         clk and pclk    chain inputs
-scan_out    8      out        clk and pclk    chain outputs
+scan_out    8      out        clk and pclk    chain outputs, not reset, undefined in func
 ==========  =====  =========  ==============  ========================================================
 
-Each chain holds the flops of one clock and is shifted by that clock.
+Each chain holds the flops of one clock and is shifted by that clock. Chain 0
+(``scan_in[0]``, ``scan_out[0]``) holds the ``pclk`` flops, and chains 1 to 7
+the ``clk`` flops.
 
 
 Burst input protocol
@@ -190,34 +205,39 @@ with ``apb_pslverr`` = 1 and change nothing. An unmapped read returns 0.
 Registers
 =========
 
-===============  ==================  ======  ============  =========================================================================================
-Offset           Name                Access  Reset         Fields
-===============  ==================  ======  ============  =========================================================================================
-0x000            ID                  RO      0x48455131    identification ("HEQ1")
-0x004            CTRL                RW      0x00000007    [0] ENABLE, [1] IRC_ENABLE, [2] AVG_ENABLE
-0x008            AVERAGING           RW      0x00000033    [2:0] COV_SHIFT, [6:4] POWER_SHIFT
-0x00C            STATUS              RO      0x00000000    [0] CORE_READY, [1] TRANSFER_BUSY
-0x010            BURSTS_IN           RO      0x00000000    [15:0] bursts accepted whole and queued
-0x014            BURSTS_OUT          RO      0x00000000    [15:0] bursts whose last beat was taken
-0x018            FRAMING_ERRORS      RO      0x00000000    [15:0] bursts dropped by a framing rule
-0x01C            DISCARDED           RO      0x00000000    [15:0] bursts discarded with ENABLE = 0
-0x020 + 4n       TSCn, n = 0 to 7    RW      see below     [25:0] training code, bit 25 = training bit 0
-===============  ==================  ======  ============  =========================================================================================
+Every register is 32 bits wide. Bits that no field covers read 0 and ignore
+writes. The reset values are those after ``presetn``.
 
-Unused bits read 0 and ignore writes.
+======  ==============  ==============  ======  ======  ==========  ====================================================================
+Offset  Register        Field           Bits    Access  Reset       Meaning
+======  ==============  ==============  ======  ======  ==========  ====================================================================
+0x000   ID              ID              31:0    RO      0x48455131  identification, "HEQ1"
+0x004   CTRL            ENABLE          0       RW      1           0 makes the block discard bursts instead of equalizing them
+0x004   CTRL            IRC_ENABLE      1       RW      1           0 drops the covariance cross terms (per-antenna noise normalization)
+0x004   CTRL            AVG_ENABLE      2       RW      1           0 makes every burst restart its context's record
+0x008   AVERAGING       COV_SHIFT       2:0     RW      3           covariance averaging constant 2^-COV_SHIFT
+0x008   AVERAGING       POWER_SHIFT     6:4     RW      3           power averaging constant 2^-POWER_SHIFT
+0x00C   STATUS          CORE_READY      0       RO      0           core out of reset, statistics cleared, configuration copied
+0x00C   STATUS          TRANSFER_BUSY   1       RO      1           a configuration transfer is pending or in progress
+0x010   BURSTS_IN       COUNT           15:0    RO      0           bursts accepted whole and queued for equalization
+0x014   BURSTS_OUT      COUNT           15:0    RO      0           bursts whose ``sb_last`` beat was taken
+0x018   FRAMING_ERRORS  COUNT           15:0    RO      0           bursts dropped by a framing rule
+0x01C   DISCARDED       COUNT           15:0    RO      0           well-framed bursts discarded with ENABLE = 0
+0x020   TSC0 to TSC7    CODE            25:0    RW      see below   training code n at 0x020 + 4n, bit 25 is training bit 0
+======  ==============  ==============  ======  ======  ==========  ====================================================================
 
-- ENABLE = 0 makes the block discard bursts instead of equalizing them.
-- IRC_ENABLE = 0 drops the cross terms of the covariance, which leaves a
-  per-antenna noise normalization.
-- AVG_ENABLE = 0 makes every burst restart its context's record.
-- COV_SHIFT and POWER_SHIFT set the averaging constants 2^-COV_SHIFT and
-  2^-POWER_SHIFT.
-- CORE_READY is 1 when the core is out of reset, has cleared its statistics
-  and has copied a configuration since its last reset. It reads 0 from at most
-  3 ``pclk`` cycles after ``rst_n`` asserts, when the register file has seen
-  the reset through its synchronizer.
-- TRANSFER_BUSY is 1 while a configuration transfer is pending or in
-  progress.
+Whole-register reset values are CTRL 0x00000007, AVERAGING 0x00000033 and
+STATUS 0x00000002. STATUS changes to 0x00000001 when the transfer that follows
+the reset has ended and the first status copy has arrived. No register has a
+side effect on read, and no field is cleared by a read.
+
+- CORE_READY reads 0 from at most 3 ``pclk`` cycles after ``rst_n`` asserts,
+  when the register file has seen the reset through its synchronizer. It also
+  reads 0 after ``presetn`` until the first status copy arrives, even when the
+  core is running.
+- TRANSFER_BUSY is 1 from a write to CTRL, AVERAGING or a TSC register, and
+  from each reset of either side, until the transfer that carries it has
+  ended.
 
 The TSC registers reset to the eight GSM training codes.
 
@@ -235,9 +255,12 @@ n     Reset
 ====  ===========
 
 The counters are 16 bits wide and wrap. They are kept in the core and copied
-to the register file without pause, so a read returns a copy at most 1 us
-old. A core reset clears them. While the core is in reset the register file
-shows their last copy, and they read 0 from the first copy after the reset.
+to the register file without pause, so a read returns a copy at most 32
+``pclk`` cycles (800 ns) old (derived in the specification, section
+*Configuration transfer*). A core reset clears them. While the core is in
+reset the register file shows their last copy, and they read 0 from the first
+copy after the reset. ``presetn`` clears the copy, so they also read 0 until
+the first copy after it.
 
 
 Resets at the ports
@@ -275,45 +298,95 @@ reset.
 Where requests meet
 ===================
 
+The last column names the testbench run that checks the outcome, or says that
+no test checks it. Run names are those of the specification, section
+*Verification*. "Every run" means an assertion that is active in all ten runs.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 24 52 24
 
  * - Case
    - Outcome
- * - Both ports of a sample macro
-   - Cannot meet. The ingress writes only a half that the trellis has finished reading, and the readers read only the other half. ``rx_ready`` falls when no half is free.
- * - Both ports of a survivor macro
-   - Cannot meet. The ACS writes one half and traceback reads only the other until its last read.
- * - Statistics read-modify-write
-   - The combiner reads, updates and writes one context per burst and finishes before the next burst's read, so bursts of one context update its record in the order they were accepted. The clear after a core reset only writes, and ends before ``rx_ready`` rises.
- * - Sample read port (estimator, combiner, whitener)
-   - The sequencer runs the three in turn, and they never read in the same cycle.
- * - Configuration write during a transfer
-   - Held until the transfer ends, then completed. A new transfer carries it.
+   - Checked by
+ * - APB write to CTRL, AVERAGING or a TSC register during a configuration transfer
+   - Held with ``apb_pready`` at 0 until the transfer ends, then completed with one more cycle. It takes at most 18 access cycles. The write sets TRANSFER_BUSY again, and the next transfer carries it.
+   - registers (writes held by a transfer, at most 18 access cycles)
+ * - APB write to a configuration register in the cycle a transfer starts
+   - Not held, because the transfer is not yet active. The register and the request change at the same edge, and the core copies the bus at least two ``clk`` cycles later, so it copies the new value. A second transfer follows.
+   - not checked as such
  * - Several configuration writes between transfers
-   - Their order is free. The next transfer carries the whole register set.
- * - Staging copy near a first beat
-   - A copy in the cycle in which the first beat is accepted is seen by that burst. A copy one cycle later or after is seen only by the next burst.
- * - Decoder stalled
-   - The block holds four whole bursts, then ``rx_ready`` stays 0 at the next burst boundary. No beat is lost.
+   - Each transfer copies the whole register set at one ``clk`` edge. Writes that fall into different transfers can reach the core in different transfers, so software that needs them together for one burst waits for TRANSFER_BUSY = 0 before the burst.
+   - config, cases (the bench waits for TRANSFER_BUSY = 0)
+ * - Read of STATUS or a counter during a configuration transfer
+   - Never held. It completes with one wait state.
+   - registers
+ * - Read of a counter while the counter changes
+   - The read returns the register file's copy as it stood in the cycle before ``apb_pready`` rises, so an increment shows in a later copy and none is lost. Each copy holds all four counters and CORE_READY from one ``clk`` cycle, but two reads can see different copies.
+   - framing, reset runs (exact counts 1.1 us after traffic stops); a read during traffic is not checked
+ * - Read of a clear-on-read field
+   - There is none. Counters are cleared only by ``rst_n``.
+   - framing (counts read twice and found cumulative)
+ * - Configuration change while a burst is in progress
+   - A burst uses the configuration copied into its descriptor in the cycle after its first beat is accepted. A staging copy at the acceptance edge or earlier is seen by the burst, and a later one only by the next burst. Every later stage uses the burst's own copy.
+   - config (changes under sustained traffic, written after beat 40 of the burst on the wire); the boundary cycle is not checked
+ * - Write to a TSC register that a queued burst selects
+   - No effect on a burst whose first beat was accepted before the copy, which holds its own copy of the code.
+   - config (codes rewritten while a burst is on the wire)
+ * - Decoder stalled while the router keeps offering
+   - The block holds four whole bursts, then ``rx_ready`` stays 0 at the next burst boundary. Up to two beats of the next burst can wait in the skid buffer. No beat is lost or repeated, and the flow resumes when ``sb_ready`` returns.
+   - backpressure (5,000-cycle stall, at most 4 live bursts measured); the skid-buffer fill is not checked
+ * - ``sb_ready`` dropped in mid-burst
+   - Each beat is held with every ``sb_*`` output stable until it is taken.
+   - every run (assertion), backpressure and reset runs with random ``sb_ready``
  * - Burst with ENABLE = 0 and no free sample half
    - ``rx_ready`` waits for a free half at the burst boundary, although the burst is not stored.
+   - not checked
  * - Framing error in a burst with ENABLE = 0
    - Counted in FRAMING_ERRORS only, not in DISCARDED.
+   - not checked (the framing run has ENABLE = 1)
+ * - Router idle with changing data
+   - Data with ``rx_valid`` at 0 is ignored.
+   - every run (random data on idle cycles)
  * - Core reset during a configuration transfer
-   - The register file aborts the transfer and completes a held write. The staging set holds reset values until the full transfer that follows the statistics clear.
+   - The register file sees the core in reset within 3 ``pclk`` cycles, drops the request, releases a held write and marks a transfer as needed. The staging set returns to reset values, and the full transfer after the statistics clear replaces them.
+   - reset_core, reset_both (21 points across a transfer)
  * - ``presetn`` during a configuration transfer
-   - The core stops copying within 3 ``clk`` cycles, before the register file clears its bus, so the staging set keeps its last complete copy. A full transfer of reset values follows the release.
+   - The core sees the reset within 3 ``clk`` cycles and stops copying before the register file clears its bus and request 3 ``pclk`` cycles after assertion, so the staging set keeps its last complete copy. A full transfer of reset values follows the release.
+   - reset_apb, reset_both (21 points across a transfer)
  * - Core reset during a status transfer
-   - The snapshot register is not reset and does not change. The register file restarts the handshake once the core is out of reset.
+   - The snapshot register is not reset and does not change. The register file keeps its last copy and restarts the handshake once the core is out of reset.
+   - reset_core (counts checked after each reset)
  * - ``presetn`` during a status transfer
-   - The core clears its acknowledge synchronously, and the handshake restarts after the release. The counters read 0 until the first copy arrives.
+   - The register file clears its request and its copy. The core drops its acknowledge when it sees the request low, and the handshake restarts after the release.
+   - reset_apb (counts checked after each reset)
  * - Beat on ``rx_*`` in the cycle ``rst_n`` asserts
    - It may be lost, since ``rx_ready`` clears at once. The rest of a burst cut by the reset arrives as a short burst and is counted in FRAMING_ERRORS, unless the router is reset with the core.
+   - every run (no beat accepted while ``rst_n`` is low); the bench resets the router with the core
  * - Beat on ``sb_*`` in the cycle ``rst_n`` asserts
-   - The decoder may or may not take it, since ``sb_valid`` clears at once. A burst left without ``sb_last`` is dropped by the decoder at the next ``sb_first``. Neither happens when the decoder is reset with the core.
+   - The decoder may or may not take it, since ``sb_valid`` clears at once. A burst left without ``sb_last`` is dropped by the decoder at the next ``sb_first``.
+   - reset_core, reset_both (three points in mid-output); the bench resets its decoder with the core
  * - APB access during ``presetn``
-   - ``apb_pready`` stays 0. An access that the master still holds after the release completes with one wait state on the reset values.
+   - ``apb_pready`` stays 0. An access that the master still holds after the release completes on the reset values.
+   - every run (assertion); a held access is not checked, because the bench aborts it at the reset
+ * - APB access in the first ``pclk`` cycle after ``presetn``
+   - Completes on the reset values after up to 3 wait states, or is held longer when it is a configuration write that meets the transfer after the reset.
+   - reset_apb, reset_both (3 access cycles measured, the bench allows 24)
  * - APB access during ``rst_n``
-   - Completes as usual. A configuration write is not held, because no transfer starts while the core is in reset, and its value goes with the full transfer after the reset.
+   - Completes as usual. A configuration write is not held once the register file has seen the reset, because no transfer starts while the core is in reset. Its value goes with the full transfer after the reset.
+   - config_held (every register written with ``rst_n`` held)
+ * - STATUS read during ``rst_n``
+   - CORE_READY reads 0 from at most 3 ``pclk`` cycles after assertion.
+   - registers (``scan_mode`` step only, read 4 ``pclk`` cycles into the reset)
+ * - Both ports of a sample macro
+   - Cannot meet. The ingress writes only a half that the trellis has finished reading, and the readers read only the other half.
+   - by construction, see the specification, section *Memories*
+ * - Both ports of a survivor macro
+   - Cannot meet. The ACS writes one half and traceback reads only the other until its last read.
+   - by construction
+ * - Statistics read-modify-write
+   - The combiner reads, updates and writes one context per burst and finishes before the next burst's read, so bursts of one context update its record in the order they were accepted. The clear after a core reset only writes, and ends before ``rx_ready`` rises.
+   - cases (averaging run over repeated contexts)
+ * - Sample read port (estimator, combiner, whitener)
+   - The sequencer runs the three in turn, and they never read in the same cycle.
+   - by construction

@@ -348,6 +348,8 @@ module hull_eq_tb;
   int     held_most = 0;
   int     first_access_most = 0;
   int     ready_most = 0;
+  int     ready_least = 1 << 20;
+  int     ready_releases = 0;
   int     live_most = 0;
 
   // CLOCKS
@@ -553,20 +555,65 @@ module hull_eq_tb;
   int cycles_after_release = 1 << 20;
   bit ready_seen = 1'b1;
 
+  // RESET TO READY
+  // An edge of the other clock at the same instant counts as earlier, because the flops behind it
+  // sample the value from before that instant.
+  localparam int CLEAR_END_EDGE = 261;      // counted from the first edge that samples rst_n high
+  localparam int REQUEST_PCLK_EDGES = 3;    // register file out of reset
+  localparam int READY_CLK_EDGES = 6;
+
+  real clear_end_time = -1.0;
+  real request_time = -1.0;
+  int  pclk_after_clear = 0;
+  int  clk_after_request = 0;
+  int  presetn_high_edges = 0;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       cycles_after_release = 0;
       ready_seen = 1'b0;
+      clear_end_time = -1.0;
+      request_time = -1.0;
+      clk_after_request = 0;
     end else if (cycles_after_release < (1 << 20)) begin
       cycles_after_release++;
     end
     if (checks_on && rst_n && cycles_after_release <= CLEAR_CYCLES && (rx_ready || sb_valid))
       fail($sformatf("rx_ready or sb_valid high %0d cycles after rst_n release, during the statistics clear",
                      cycles_after_release));
-    if (rst_n && rx_ready && !ready_seen) begin
-      ready_seen = 1'b1;
-      if (cycles_after_release > ready_most)
-        ready_most = cycles_after_release;
+    if (rst_n && cycles_after_release == (scan_mode ? CLEAR_END_EDGE - 2 : CLEAR_END_EDGE)) begin
+      clear_end_time = $realtime;
+      pclk_after_clear = 0;
+    end
+    if (rst_n && !ready_seen) begin
+      if (request_time >= 0.0 && $realtime > request_time)
+        clk_after_request++;
+      if (clk_after_request == READY_CLK_EDGES || rx_ready) begin
+        ready_seen = 1'b1;
+        if (rx_ready !== 1'b1 || clk_after_request != READY_CLK_EDGES) begin
+          fail($sformatf("rx_ready %0d at clk edge %0d after rst_n release, %0d edges after the transfer request (expected high at exactly %0d)",
+                         rx_ready, cycles_after_release, clk_after_request, READY_CLK_EDGES));
+        end else begin
+          ready_most = cycles_after_release > ready_most ? cycles_after_release : ready_most;
+          ready_least = cycles_after_release < ready_least ? cycles_after_release : ready_least;
+          ready_releases++;
+        end
+      end
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      presetn_high_edges = 0;
+      pclk_after_clear = 0;
+    end else if (presetn_high_edges < (1 << 20)) begin
+      presetn_high_edges++;
+    end
+    if (clear_end_time >= 0.0 && request_time < 0.0 && $realtime > clear_end_time
+        && presetn_high_edges >= (scan_mode ? 1 : 3)) begin
+      pclk_after_clear++;
+      if (pclk_after_clear == REQUEST_PCLK_EDGES)
+        request_time = $realtime;
     end
   end
 
@@ -1582,8 +1629,10 @@ module hull_eq_tb;
       $display("FIGURE apb_write_cycles_max %0d", held_most);
     if (first_access_most > 0)
       $display("FIGURE first_access_cycles_max %0d", first_access_most);
-    if (ready_most > 0)
+    if (ready_most > 0) begin
+      $display("rst_n releases: %0d, rx_ready first sampled high at clk edge %0d to %0d", ready_releases, ready_least, ready_most);
       $display("FIGURE reset_to_ready_cycles %0d", ready_most);
+    end
     if (failures == 0)
       $display("BENCH PASS");
     else
