@@ -195,8 +195,11 @@ handoff: gds
 	@$(STAGE) handoff_abstract $(HANDOFF)/hull_eq.lef -- flow/abstract_lef.tcl flow/setup.tcl $(FLOW)/final.odb \
 		-- $(OPENROAD) flow/abstract_lef.tcl
 	@for corner in $(HANDOFF_CORNERS); do \
-		$(STAGE) handoff_$$corner $(HANDOFF)/hull_eq_$$corner.lib -- flow/timing_model.tcl flow/setup.tcl \
+		$(STAGE) handoff_parasitics_$$corner $(HANDOFF)/hull_eq_$$corner.spef -- flow/handoff_parasitics.tcl flow/setup.tcl \
 			constraints/func.sdc $(FLOW)/final.odb \
+			-- env CORNER=$$corner $(OPENROAD) flow/handoff_parasitics.tcl || exit 1; \
+		$(STAGE) handoff_$$corner $(HANDOFF)/hull_eq_$$corner.lib -- flow/timing_model.tcl flow/setup.tcl \
+			constraints/func.sdc $(FLOW)/final.odb $(HANDOFF)/hull_eq_$$corner.spef $(HANDOFF)/work/port_slew_$$corner.tcl \
 			-- env CORNER=$$corner $(OPENROAD) flow/timing_model.tcl || exit 1; \
 	done
 	@for mode in func shift; do \
@@ -205,32 +208,39 @@ handoff: gds
 			$(HANDOFF)/hull_eq_ss_100C_1v60.spef $(FLOW)/final.odb \
 			-- env MODE=$$mode $(OPENROAD) flow/handoff_sdc.tcl || exit 1; \
 	done
+	@for corner in ss_100C_1v60 ff_n40C_1v95; do \
+		for context in layout model; do \
+			$(STAGE) handoff_ports_$${context}_$$corner $(HANDOFF)/work/ports_$${context}_$$corner.txt -- \
+				flow/handoff_port_timing.tcl flow/setup.tcl $(FLOW)/final.odb $(HANDOFF)/hull_eq_func.sdc \
+				$(HANDOFF)/hull_eq_$$corner.lib $(HANDOFF)/hull_eq_$$corner.spef $(HANDOFF)/hull_eq.lef $(HANDOFF)/hull_eq.v \
+				$(HANDOFF)/work/port_slew_$$corner.tcl \
+				-- env CORNER=$$corner CONTEXT=$$context $(OPENROAD) flow/handoff_port_timing.tcl || exit 1; \
+		done; \
+	done
 	cp $(FLOW)/final.gds $(HANDOFF)/hull_eq.gds
+	cp flow/pin_order.txt scripts/cells/approved_cells.py $(HANDOFF)/
 	$(OPENROAD) flow/check_handoff.tcl
 
-# An abstract without sb_ready must fail the hand-off check.
+# An abstract without sb_ready, a view with one setup (ss) and one hold (ff) moved by 0.3 ns, a
+# netlist with a removed flop and a SPEF with a removed driver must each fail the hand-off check.
 check-handoff-bad: handoff
-	rm -rf $(HANDOFF)/work/bad && mkdir -p $(HANDOFF)/work/bad
-	for file in $(HANDOFF)/hull_eq*; do ln -s $$(realpath $$file) $(HANDOFF)/work/bad/; done
-	rm $(HANDOFF)/work/bad/hull_eq.lef
-	sed '/^  PIN sb_ready$$/,/^  END sb_ready$$/d' $(HANDOFF)/hull_eq.lef > $(HANDOFF)/work/bad/hull_eq.lef
-	@if HANDOFF_DIR=$(HANDOFF)/work/bad $(OPENROAD) flow/check_handoff.tcl > $(HANDOFF)/work/bad/check.log 2>&1; then \
-		echo "check_handoff.tcl passed an abstract without sb_ready"; exit 1; \
-	else \
-		grep "abstract: missing sb_ready" $(HANDOFF)/work/bad/check.log; \
-		echo "check_handoff.tcl failed on the broken abstract as expected"; \
-	fi
+	python3 scripts/handoff/check_bad.py --handoff $(HANDOFF)
 
 # FULL SIGN-OFF
 # Every check runs even when an earlier one fails, and the target fails if any did.
 .PHONY: signoff
 signoff: gds final-picture
-	@status=0; \
+	@status=0; mkdir -p build/own; \
 	signoff run signoff/hull_eq.toml -j 8 --out build/signoff/full || status=1; \
 	python3 scripts/cells/check_cells.py $(FLOW)/synth.v $(FLOW)/place.v $(FLOW)/final.v $(FLOW)/final.def $(FLOW)/final.gds || status=1; \
 	openroad -python -exit -no_splash scripts/floorplan/check_floorplan.py $(FLOW)/final.odb || status=1; \
 	python3 scripts/scan/run_scan.py $(FLOW)/final.v --chains $(FLOW)/scan_chains.txt || status=1; \
 	python3 scripts/xcheck/run_xcheck.py || status=1; \
 	bash tb/run_rtl_checks.sh rtl build/rtl_checks || status=1; \
-	$(MAKE) --no-print-directory check-cells-bad check-floorplan-bad check-scan-bad check-xcheck-bad check-rtl-asserts-bad || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	for mode in func shift; do for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+		MODE=$$mode CORNER=$$corner $(OPENROAD) flow/clock_report.tcl > build/own/clock_report_$${mode}_$$corner.log 2>&1 || status=1; \
+	done; done; \
+	$(MAKE) --no-print-directory check-cells-bad check-floorplan-bad check-scan-bad check-xcheck-bad check-rtl-asserts-bad \
+		check-handoff-bad || status=1; \
 	exit $$status

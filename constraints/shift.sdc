@@ -1,5 +1,7 @@
 # CLOCKS
-# The tester drives its 20 MHz shift clock into both clock ports.
+# The tester drives one 20 MHz shift clock into both clock ports, and the clock tree delays pclk to
+# arrive with clk, so the two are timed as one clock: paths between them are ordinary 50 ns paths
+# with hold, and scan_en is referred to clk alone.
 create_clock -name clk -period 50.0 [get_ports clk]
 create_clock -name pclk -period 50.0 [get_ports pclk]
 set_clock_uncertainty -setup 0.4 [get_clocks clk]
@@ -67,24 +69,6 @@ set_output_delay {*}$core_clock -max 10.0 $core_scan_outputs
 set_output_delay {*}$core_clock -min 0.0 $core_scan_outputs
 set_input_delay {*}$core_clock -max 10.0 [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]
-set_input_delay {*}$apb_clock -max 10.0 -add_delay [get_ports scan_en]
-set_input_delay {*}$apb_clock -min 0.0 -add_delay [get_ports scan_en]
-# scan_en is timed to each flop against that flop's own clock. Launched from the other clock it
-# would fall under the 10 ns crossing bound, which its own 10 ns budget already fills.
-set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
-# Same for the flops of chain 0 on pclk.
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
-
-# CLOCK CROSSINGS
-# No chain mixes clocks, and the two shift clocks enter on separate ports with no phase relation,
-# so functional crossings keep the same 10 ns bound as in functional mode.
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-# Same bound for the register file to core direction.
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-# Hold between unrelated clocks has no meaning.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-# Same for the register file to core direction.
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # ASYNCHRONOUS RESETS
 set reset_ports [get_ports {rst_n presetn}]

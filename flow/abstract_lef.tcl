@@ -1,5 +1,9 @@
 source flow/setup.tcl
-set handoff_dir build/handoff
+if {[info exists ::env(HANDOFF_DIR)]} {
+    set handoff_dir $::env(HANDOFF_DIR)
+} else {
+    set handoff_dir build/handoff
+}
 file mkdir $handoff_dir
 
 # The final database by default. A routed checkpoint can stand in while final is not built.

@@ -31,11 +31,12 @@ proc differences {label found expected} {
 
 # EXPECTED PORTS
 set handle [open flow/pin_order.txt]
+set order [read $handle]
+close $handle
 set sides {}
-foreach {side name} [read $handle] {
+foreach {side name} $order {
     dict set sides $name $side
 }
-close $handle
 set expected [lsort [dict keys $sides]]
 if {[llength $expected] != 237} {
     fail "flow/pin_order.txt lists [llength $expected] ports, not 237"
@@ -86,6 +87,30 @@ foreach mterm [$master getMTerms] {
     }
 }
 differences "abstract" [lsort $signal_pins] $expected
+
+# The west edge runs south to north and the north edge west to east, in the order of the file.
+set placed {west {} north {}}
+foreach mterm [$master getMTerms] {
+    set name [$mterm getName]
+    if {![dict exists $sides $name]} continue
+    set box [$mterm getBBox]
+    set side [dict get $sides $name]
+    set position [expr {$side eq "west" ? [$box yMin] + [$box yMax] : [$box xMin] + [$box xMax]}]
+    dict lappend placed $side [list $position $name]
+}
+foreach side {west north} {
+    set found [lmap pair [lsort -integer -index 0 [dict get $placed $side]] {lindex $pair 1}]
+    set listed [lmap {edge name} $order {expr {$edge eq $side ? $name : [continue]}}]
+    if {$found ne $listed} {
+        set index 0
+        while {[lindex $found $index] eq [lindex $listed $index]} {
+            incr index
+        }
+        fail "abstract: $side edge departs from the pin order at position $index ([lindex $found $index] where the file has [lindex $listed $index])"
+    } else {
+        puts "abstract: $side edge in the pin order, [llength $found] pins"
+    }
+}
 if {[lsort $supplies] ne {{VGND GROUND} {VPWR POWER}}} {
     fail "abstract supply pins are $supplies"
 }
@@ -161,6 +186,17 @@ foreach {match width name} [regexp -all -inline -line {^\s*(?:input|output|inout
     }
 }
 differences "netlist" [lsort $names] $expected
+if {[regexp {\mVPWR\M} $text]} {
+    fail "$handoff_dir/hull_eq.v names VPWR, so it is not the netlist without supply pins"
+}
+set handle [open $handoff_dir/hull_eq_physical.v]
+set header [read $handle 20000]
+close $handle
+foreach supply {VPWR VGND} {
+    if {[string first "inout $supply;" $header] < 0} {
+        fail "$handoff_dir/hull_eq_physical.v has no supply port $supply"
+    }
+}
 foreach corner $corners {
     set spef $handoff_dir/hull_eq_$corner.spef
     if {![file exists $spef] || [catch {exec grep -c {^\*D_NET} $spef} nets] || $nets == 0} {
@@ -173,6 +209,87 @@ foreach file {hull_eq_func.sdc hull_eq_shift.sdc hull_eq_physical.v hull_eq.gds}
     if {![file exists $handoff_dir/$file] || [file size $handoff_dir/$file] == 0} {
         fail "$handoff_dir/$file is missing or empty"
     }
+}
+foreach file {flow/pin_order.txt scripts/cells/approved_cells.py} {
+    set copy $handoff_dir/[file tail $file]
+    if {![file exists $copy] || [exec sha256sum < $copy] ne [exec sha256sum < $file]} {
+        fail "$copy is missing or differs from $file"
+    }
+}
+
+# PORT TIMING AGAINST THE LAYOUT
+# Slack at every port edge, from the routed layout and from the view in a one-instance top, each
+# with the delivered functional SDC and the same port slews (flow/handoff_port_timing.tcl). The
+# view's checks and clock-to-output tables are set from the layout's own timing, so the two must
+# agree within 20 ps, well inside the 50 ps hold uncertainty.
+set tolerance 0.020
+set directions {}
+foreach {match direction range name} [regexp -all -inline -line {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+);} $text] {
+    dict set directions $name $direction
+}
+foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+    set tables {}
+    foreach context {layout model} {
+        set table $handoff_dir/work/ports_${context}_$corner.txt
+        if {[catch {open $table} handle]} {
+            fail "$table is missing"
+            continue
+        }
+        foreach line [split [read $handle] "\n"] {
+            if {[string match "#*" $line] || [string trim $line] eq ""} continue
+            lassign $line port side edge slack
+            dict set tables $context [list $port $side $edge] $slack
+        }
+        close $handle
+    }
+    if {[dict size $tables] != 2} continue
+    set layout [dict get $tables layout]
+    set model [dict get $tables model]
+    set worst {input 0.0 output 0.0}
+    set compared 0
+    foreach key [lsort -unique [concat [dict keys $layout] [dict keys $model]]] {
+        lassign $key port side edge
+        set found [expr {[dict exists $layout $key] ? [dict get $layout $key] : "missing"}]
+        set modelled [expr {[dict exists $model $key] ? [dict get $model $key] : "missing"}]
+        if {![string is double -strict $found] || ![string is double -strict $modelled]} {
+            if {$found ne $modelled} {
+                fail "timing $corner: $port $side $edge slack is $found in the layout and $modelled from the view"
+            }
+            continue
+        }
+        set bus [regsub {\[\d+\]$} $port ""]
+        if {![dict exists $directions $bus]} {
+            fail "timing $corner: $port is not a port of the netlist"
+            continue
+        }
+        set direction [dict get $directions $bus]
+        set difference [expr {$modelled - $found}]
+        incr compared
+        if {abs($difference) > abs([dict get $worst $direction])} {
+            dict set worst $direction $difference
+        }
+        if {abs($difference) > $tolerance} {
+            fail "timing $corner: $port $side $edge slack [format %.3f $modelled] ns from the view, [format %.3f $found] ns in the layout"
+        }
+    }
+    set timed_ports [lsort -unique [lmap key [dict keys $layout] {lindex $key 0}]]
+    if {[llength $timed_ports] != [llength $expected] - 2 || !$compared} {
+        fail "timing $corner: the layout's table holds [llength $timed_ports] ports and $compared timed edges"
+    }
+    puts "timing $corner: $compared port edges compared, view less layout at most [format %.3f [dict get $worst input]] ns at inputs and [format %.3f [dict get $worst output]] ns at outputs"
+}
+
+# CELLS
+set views [list $handoff_dir/hull_eq.v $handoff_dir/hull_eq_physical.v $handoff_dir/hull_eq.lef $handoff_dir/hull_eq.gds \
+    $handoff_dir/hull_eq_func.sdc $handoff_dir/hull_eq_shift.sdc]
+foreach corner $corners {
+    lappend views $handoff_dir/hull_eq_$corner.lib $handoff_dir/hull_eq_$corner.spef
+}
+if {[catch {exec python3 scripts/handoff/check_view_cells.py {*}$views 2>@1} report]} {
+    puts $report
+    fail "a view names a removed cell or could not be read"
+} else {
+    puts $report
 }
 
 if {$failures} {

@@ -1,6 +1,7 @@
 source flow/setup.tcl
 load_checkpoint place
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 read_constraints constraints/func.sdc
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
@@ -8,31 +9,446 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set delay_cells [get_lib_cells {*/sky130_fd_sc_hd__clkdlybuf4s* */sky130_fd_sc_hd__dlygate4sd* */sky130_fd_sc_hd__dlymetal6s*}]
 set_dont_use $delay_cells
 
-# CLOCK TREES
-# The H-tree is rooted at the centroid of the sinks, which lies in the trellis band, so the trunk
-# runs from the north pins down to it before it branches. The SRAM clock pins join the same trees.
-# Non-default rules are left off, because repair after the tree stops on them (ODB-0445).
+# CLOCK PLAN
+# The clk tree is built as a trunk from the north pin to the centre of its sinks and one branch
+# for each group of registers: the four group clock gates, one for each SRAM wrapper, and the
+# remaining free registers north and south of the die's middle. Each branch gets its own tree, a
+# buffered feed from the end of the trunk, and delay at its root until every branch reaches the
+# same mean arrival. The budgets behind it are derived in the specification's clocking section.
+set trunk_step 500.0
+set clock_buffer sky130_fd_sc_hd__clkbuf_16
+set delay_buffer sky130_fd_sc_hd__clkbuf_8
+# The builder skips a net whose driver is one of its own buffer types (CTS-0105), so branch roots
+# are a size that it doesn't use.
+set branch_buffer sky130_fd_sc_hd__clkbuf_4
+
+proc microns {value} {
+    return [expr {$value / double($::dbu)}]
+}
+
+# Each call names its buffer afresh, because insert_buffer appends a number to the name given.
+proc add_buffer {name cell location args} {
+    global block
+    set before [llength [$block getInsts]]
+    insert_buffer -buffer_cell $cell -buffer_name $name -net_name ${name}_net -location $location {*}$args
+    set made ""
+    foreach inst [lrange [$block getInsts] $before end] {
+        if {[string match "${name}*" [$inst getName]]} {
+            set made $inst
+        }
+    }
+    if {$made eq ""} {
+        foreach inst [$block getInsts] {
+            if {[string match "${name}*" [$inst getName]] && [[$inst findITerm X] getNet] ne "NULL"} {
+                set made $inst
+            }
+        }
+    }
+    if {$made eq ""} {
+        error "insert_buffer made no $name"
+    }
+    $made setPlacementStatus PLACED
+    return $made
+}
+
+proc clock_pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc late_arrival {iterm} {
+    return [get_property [get_pins [clock_pin_name $iterm]] arrival_max_rise]
+}
+
+proc mean_arrival {iterms} {
+    set total 0.0
+    foreach iterm $iterms {
+        set total [expr {$total + [late_arrival $iterm]}]
+    }
+    return [expr {$total / [llength $iterms]}]
+}
+
+proc centroid {iterms} {
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] ix iy
+        set x [expr {$x + $ix}]
+        set y [expr {$y + $iy}]
+    }
+    set count [llength $iterms]
+    return [list [microns [expr {$x / $count}]] [microns [expr {$y / $count}]]]
+}
+
+# Register clock pins below a net, through buffers, and through a clock gate only at the branch root.
+# The capture registers behind their gate are left out of their wrapper branch's mean.
+proc sinks_below {net {depth 0}} {
+    set found {}
+    if {$net eq "NULL"} {
+        return {}
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *clkbuf* $master]} {
+            set found [concat $found [sinks_below [[$inst findITerm X] getNet] [expr {$depth + 1}]]]
+        } elseif {[string match *dlclkp* $master]} {
+            if {$depth == 0} {
+                set found [concat $found [sinks_below [[$inst findITerm GCLK] getNet] 1]]
+            }
+        } elseif {[$iterm isClocked] || [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
+# SRAM CLOCK PINS AND CAPTURE GATES
+# The tree builder puts macro pins and gates on one sparse macro tree and then delays the register
+# tree to match it. Both are taken off the clock net here and hung on their wrapper's branch later,
+# so that each SRAM is clocked with the registers that drive its pins.
+set clk_net [[$block findBTerm clk] getNet]
+set sram_pins {}
+set capture_gates {}
+foreach iterm [$clk_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        lappend sram_pins $iterm
+    } elseif {[string match *.u_capture_gate.u_gate [$inst getName]]} {
+        lappend capture_gates $iterm
+    }
+}
+foreach iterm [concat $sram_pins $capture_gates] {
+    $iterm disconnect
+}
+
+# BRANCHES
+# Free registers go to their SRAM wrapper's branch, or to the north or south branch.
+set core [$block getCoreArea]
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set branches {}
+set free {}
+foreach iterm [$clk_net getITerms] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+        dict set branches [string map {.u_gate ""} $name] gate $iterm
+        continue
+    }
+    if {[regexp {^(u_s(mp|rv|ta)[01])\.} $name -> wrapper]} {
+        dict lappend free $wrapper $iterm
+    } elseif {[lindex [$inst getLocation] 1] > $middle} {
+        dict lappend free north $iterm
+    } else {
+        dict lappend free south $iterm
+    }
+}
+dict for {name pins} $free {
+    set root [add_buffer clk_branch_$name $branch_buffer [centroid $pins] -load_pins [lmap iterm $pins {clock_pin_name $iterm}]]
+    dict set branches $name gate [$root findITerm A]
+    puts "CLOCK PLAN: branch $name, [llength $pins] registers, root at [centroid $pins]"
+}
+
+# TRUNK
+# The trunk runs down the channel between the survivor SRAMs and then across to the centre of the
+# sinks, with a buffer every 500 um.
+set pin_x [microns [lindex [[$block findBTerm clk] getFirstPinLocation] 1]]
+set pin_y [microns [lindex [[$block findBTerm clk] getFirstPinLocation] 2]]
+set gate_pins [lmap name [dict keys $branches] {dict get $branches $name gate}]
+lassign [centroid $gate_pins] centre_x centre_y
+set channel_x 877.5
+set path [list [list $pin_x [expr {$pin_y - 15}]] [list $channel_x [expr {$pin_y - 15}]] [list $channel_x $centre_y] [list $centre_x $centre_y]]
+set points [list [lindex $path 0]]
+set carried 0.0
+foreach start [lrange $path 0 end-1] end [lrange $path 1 end] {
+    lassign $start x0 y0
+    lassign $end x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set at [expr {$trunk_step - $carried}]
+    while {$at <= $length} {
+        set fraction [expr {$at / $length}]
+        lappend points [list [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}]]
+        set at [expr {$at + $trunk_step}]
+    }
+    set carried [expr {$length - ($at - $trunk_step)}]
+}
+if {[lindex $points end] ne [lindex $path end]} {
+    lappend points [lindex $path end]
+}
+set trunk {}
+set net $clk_net
+foreach point $points {
+    set inst [add_buffer clk_trunk_[llength $trunk] $clock_buffer $point -net [$net getName]]
+    lappend trunk $inst
+    set net [[$inst findITerm X] getNet]
+}
+set trunk_end $net
+puts "CLOCK PLAN: trunk of [llength $trunk] buffers from ($pin_x $pin_y) to ($centre_x $centre_y)"
+
+# BRANCH TREES
+# Each branch root hangs on the trunk's end while its tree is built. With -clk_nets the builder
+# leaves the trunk as it is and builds one tree for each branch.
+set branch_nets {}
+dict for {name branch} $branches {
+    set pin [dict get $branch gate]
+    set inst [$pin getInst]
+    set output [expr {[string match *dlclkp* [[$inst getMaster] getName]] ? "GCLK" : "X"}]
+    lappend branch_nets [[[$inst findITerm $output] getNet] getName]
+}
+# The capture gates, off the clock net for now, get a tree along their macro's read-data edge.
+foreach iterm $capture_gates {
+    lappend branch_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+}
+lappend branch_nets [[[$block findBTerm pclk] getNet] getName]
 estimate_parasitics -placement
 clock_tree_synthesis \
-    -root_buf sky130_fd_sc_hd__clkbuf_16 \
-    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+    -clk_nets $branch_nets \
+    -root_buf $clock_buffer \
+    -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
     -sink_clustering_enable \
     -apply_ndr none \
     -repair_clock_nets
 
-# TRUNK POSITION
-set dbu [$block getDbUnitsPerMicron]
-foreach port {clk pclk} {
-    foreach pin [[[$block findBTerm $port] getNet] getITerms] {
-        set inst [$pin getInst]
+# SRAMS ON THEIR WRAPPER BRANCH
+# Each clock pin and capture gate joins the leaf net of its wrapper's chip-select register.
+foreach iterm [concat $sram_pins $capture_gates] {
+    set wrapper [lindex [split [[$iterm getInst] getName] .] 0]
+    set register ""
+    set select [expr {[[$iterm getMTerm] getName] eq "clk0" ? "csb0" : "csb1"}]
+    foreach inst [$block getInsts] {
+        if {[string match "${wrapper}.${select}*" [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+            set register $inst
+        }
+    }
+    set leaf [[$register findITerm CLK] getNet]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        # The macro's clock pin is heavy, so it gets a buffer of its own on that leaf.
+        set driver [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] clk_sram_[string map {. _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]]
+        set shape [$iterm getBBox]
+        $driver setLocation [expr {([$shape xMin] + [$shape xMax]) / 2}] [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        $driver setPlacementStatus PLACED
+        set pin_net [odb::dbNet_create $block [$driver getName]_net]
+        $pin_net setSigType CLOCK
+        [$driver findITerm A] connect $leaf
+        [$driver findITerm X] connect $pin_net
+        $iterm connect $pin_net
+    } else {
+        $iterm connect $leaf
+    }
+}
+
+# FEEDS
+# Each branch root is fed from the trunk's end by a chain of buffers along its own path.
+lassign [[lindex $trunk end] getLocation] end_x end_y
+set end_x [microns $end_x]
+set end_y [microns $end_y]
+dict for {name branch} $branches {
+    set pin [dict get $branch gate]
+    $pin connect $trunk_end
+}
+foreach {name branch} $branches {
+    set pin [dict get $branch gate]
+    lassign [[$pin getInst] getLocation] x y
+    set x [microns $x]
+    set y [microns $y]
+    set length [expr {abs($x - $end_x) + abs($y - $end_y)}]
+    set count [expr {int(ceil($length / $trunk_step))}]
+    for {set step 1} {$step <= $count} {incr step} {
+        set fraction [expr {double($step) / ($count + 1)}]
+        set along [expr {$fraction * $length}]
+        set first [expr {abs($y - $end_y)}]
+        if {$along <= $first} {
+            set point [list $end_x [expr {$end_y + ($y > $end_y ? $along : -$along)}]]
+        } else {
+            set point [list [expr {$end_x + ($x > $end_x ? 1 : -1) * ($along - $first)}] $y]
+        }
+        add_buffer clk_feed_$name $clock_buffer $point -load_pins [clock_pin_name $pin]
+    }
+    add_buffer clk_feed_$name $clock_buffer [list $x $y] -load_pins [clock_pin_name $pin]
+}
+
+# BALANCE
+# Delay goes in at the root of every early branch until all branch means lie within one delay
+# step of the latest. Three rounds, because each insertion shifts its neighbours' loads slightly.
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set means {}
+    dict for {name branch} $branches {
+        set pins [sinks_below [[dict get $branch gate] getNet]]
+        dict set branches $name sinks $pins
+        dict set means $name [mean_arrival [lmap iterm $pins {
+            expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : $iterm}
+        }]]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    puts "CLOCK PLAN: round $round, branch means at ss [dict map {name value} $means {format %.3f $value}]"
+    set added 0
+    dict for {name mean} $means {
+        set pin [dict get $branches $name gate]
+        set steps [expr {int(floor(($latest - $mean) / 0.22))}]
+        lassign [[$pin getInst] getLocation] x y
+        for {set step 0} {$step < $steps} {incr step} {
+            add_buffer clk_delay_$name $delay_buffer [list [microns $x] [microns $y]] -load_pins [clock_pin_name $pin]
+            incr added
+        }
+    }
+    if {!$added} break
+}
+
+# PCLK
+# In shift mode both clocks come from the tester's one source, so pclk is delayed at its root to
+# arrive with clk and capture paths between the two domains need no more hold repair than others.
+estimate_parasitics -placement
+lassign [::clock_arrival::measure clk] name pins clk_means
+set pclk_net [[$block findBTerm pclk] getNet]
+set pclk_root [lindex [lmap iterm [$pclk_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+lassign [[$pclk_root getInst] getLocation] x y
+for {set round 0} {$round < 40} {incr round} {
+    lassign [::clock_arrival::measure pclk] name pins pclk_means
+    set gap [expr {1e9 * ([dict get $clk_means ss] - [dict get $pclk_means ss])}]
+    if {$gap < 0.15} break
+    set count [expr {max(1, int(floor($gap / 0.3)))}]
+    for {set step 0} {$step < $count} {incr step} {
+        add_buffer pclk_delay $clock_buffer [list [microns $x] [microns $y]] -load_pins [clock_pin_name $pclk_root]
+    }
+    estimate_parasitics -placement
+}
+puts "CLOCK PLAN: clk mean [format %.3f [expr {1e9 * [dict get $clk_means ss]}]] ns, pclk mean [format %.3f [expr {1e9 * [dict get $pclk_means ss]}]] ns at ss"
+
+# LEAF SLEW
+# A leaf whose registers see more than 0.22 ns of slew at ss (about 0.13 ns at tt) becomes a
+# clkbuf_16, and one that is a clkbuf_16 already hands its farther half to a copy of itself on the
+# same input, set halfway to those registers, so that no register gets a level more than its neighbours.
+set split_count 0
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set slow {}
+    foreach pin [sta::all_registers -clock_pins] {
+        if {[get_property $pin slew_max] <= 0.22} continue
+        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        if {$driver ne "NULL"} {
+            dict set slow [[$driver getInst] getName] 1
+        }
+    }
+    set resized 0
+    set split 0
+    foreach name [dict keys $slow] {
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        if {![string match *clkbuf* $master]} continue
+        if {$master ne $clock_buffer} {
+            $inst swapMaster [[ord::get_db] findMaster $clock_buffer]
+            incr resized
+            continue
+        }
         lassign [$inst getLocation] x y
-        puts "TRUNK: $port drives [$inst getName] ([[$inst getMaster] getName]) at [format {%.1f %.1f} [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]"
+        set loads {}
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            lappend loads [list [expr {abs($load_x - $x) + abs($load_y - $y)}] $iterm]
+        }
+        set far [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end]
+        set pins [lmap entry $far {lindex $entry 1}]
+        set clone [odb::dbInst_create $block [$inst getMaster] clk_split_[incr split_count]]
+        lassign [centroid $pins] clone_x clone_y
+        $clone setLocation [expr {int(($clone_x * $dbu + $x) / 2)}] [expr {int(($clone_y * $dbu + $y) / 2)}]
+        $clone setPlacementStatus PLACED
+        set clone_net [odb::dbNet_create $block [$clone getName]_net]
+        $clone_net setSigType CLOCK
+        [$clone findITerm A] connect [[$inst findITerm A] getNet]
+        [$clone findITerm X] connect $clone_net
+        foreach iterm $pins {
+            $iterm disconnect
+            $iterm connect $clone_net
+        }
+        incr split
+    }
+    puts "CLOCK PLAN: leaf slew round $round, [dict size $slow] slow leaves, $resized resized, $split split"
+    if {!$resized && !$split} break
+}
+
+# PORT REGISTERS
+# Registers on port paths must sit within 0.5 ns of their clock's mean arrival, which the gated
+# trees alone miss by up to 0.7 ns at their nearest leaves. Each leaf that clocks a port register
+# more than 0.2 ns early gets delay at its input, two rounds at most.
+read_constraints constraints/func.sdc
+detailed_placement
+proc is_register {inst} {
+    set master [$inst getMaster]
+    return [expr {[$inst findITerm CLK] ne "NULL" && ![string match *dlclkp* [$master getName]]}]
+}
+proc port_cone {net direction} {
+    global port_registers
+    set queue [list $net]
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} continue
+            set facing [expr {$direction eq "forward" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+            if {!$facing} continue
+            if {[is_register $inst]} {
+                dict set port_registers [$inst getName] [$inst findITerm CLK]
+                continue
+            }
+            foreach other [$inst getITerms] {
+                if {$direction eq "forward" ? [$other isOutputSignal] : [$other isInputSignal]} {
+                    lappend queue [$other getNet]
+                }
+            }
+        }
+    }
+}
+set port_registers {}
+foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {[$port getSigType] ne "SIGNAL" || [string match scan_* $name] || $name in {clk pclk}} continue
+    port_cone [$port getNet] [expr {[$port getIoType] eq "INPUT" ? "forward" : "backward"}]
+}
+puts "CLOCK PLAN: [dict size $port_registers] port registers"
+foreach clock {clk pclk} {
+    for {set round 0} {$round < 2} {incr round} {
+        estimate_parasitics -placement
+        lassign [::clock_arrival::measure $clock] name pins means
+        set mean [expr {1e9 * [dict get $means ss]}]
+        set leaves {}
+        dict for {pin corners} $pins {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {![dict exists $port_registers [[$iterm getInst] getName]]} continue
+            set driver [[$iterm getNet] getFirstOutput]
+            dict lappend leaves [[$driver getInst] getName] [expr {1e9 * [dict get $corners ss]}]
+        }
+        set added 0
+        set spread {}
+        dict for {leaf times} $leaves {
+            set early [expr {$mean - [tcl::mathfunc::min {*}$times]}]
+            lappend spread [expr {[tcl::mathfunc::max {*}$times] - $mean}] [expr {-$early}]
+            set steps [expr {int(round(($early - 0.1) / 0.2))}]
+            set inst [$block findInst $leaf]
+            set input [$inst findITerm A]
+            if {$input eq "NULL"} {
+                set input [$inst findITerm CLK]
+            }
+            lassign [$inst getLocation] x y
+            for {set step 0} {$step < $steps} {incr step} {
+                add_buffer clk_trim $delay_buffer [list [microns $x] [microns $y]] -load_pins [clock_pin_name $input]
+                incr added
+            }
+        }
+        puts "CLOCK PLAN: $clock round $round, mean [format %.3f $mean] ns, port registers from [format %+.3f [tcl::mathfunc::min {*}$spread]] to [format %+.3f [tcl::mathfunc::max {*}$spread]] ns, $added delay buffers"
+        if {!$added} break
+        detailed_placement
     }
 }
 
 # CONSTRAINTS ON THE BUILT TREE
 # The port budgets count from the mean arrival at the registers, which only exists now.
-set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 detailed_placement
 estimate_parasitics -placement

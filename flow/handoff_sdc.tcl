@@ -1,5 +1,9 @@
 source flow/setup.tcl
-set handoff_dir build/handoff
+if {[info exists ::env(HANDOFF_DIR)]} {
+    set handoff_dir $::env(HANDOFF_DIR)
+} else {
+    set handoff_dir build/handoff
+}
 set mode $::env(MODE)
 set source_sdc constraints/$mode.sdc
 if {[info exists ::env(HANDOFF_DB)]} {

@@ -8,9 +8,11 @@ read_constraints constraints/func.sdc
 # SRAM PIN INVERTERS
 # The net into each pin inverter is dont_touch too, because the resizer stops (RSZ-3006) rather than
 # skip a dont_touch load. scan_replace leaves flops on such nets alone, so this waits for placement.
+# The net from the inverter to its pin is held as well, so that hold repair never puts a cell there.
 foreach inst [$block getInsts] {
     if {[$inst isDoNotTouch] && [regexp {__clkinv_(8|16)$} [[$inst getMaster] getName]]} {
         [[$inst findITerm A] getNet] setDoNotTouch 1
+        [[$inst findITerm Y] getNet] setDoNotTouch 1
     }
 }
 
@@ -36,6 +38,24 @@ foreach inst [$block getInsts] {
     }
 }
 
+# SRAM READ DATA
+# Each capture register is set on its read-data pin, so that the pin drives a short wire within its
+# load limit, which no buffer could meet better.
+set captured 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    foreach pin [$macro getITerms] {
+        if {![string match dout1* [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} continue
+        set shape [$pin getBBox]
+        foreach load [[$pin getNet] getITerms] {
+            if {[$load getInst] eq $macro || ![$load isInputSignal]} continue
+            [$load getInst] setLocation [expr {([$shape xMin] + [$shape xMax]) / 2}] [$shape yMax]
+            incr captured
+        }
+    }
+}
+puts "SRAM read data: $captured loads set on their pins"
+
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 
@@ -44,13 +64,102 @@ source flow/scan_stitch.tcl
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkdlybuf4s* */sky130_fd_sc_hd__dlygate4sd* */sky130_fd_sc_hd__dlymetal6s*}]
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 # buffer_ports skips inputs under case analysis.
-foreach port {scan_mode scan_en} {
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [[[$block findBTerm $port] getNet] getName] \
-        -buffer_name ${port}_buffer -net_name ${port}_buffered
+insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [[[$block findBTerm scan_mode] getNet] getName] \
+    -buffer_name scan_mode_buffer -net_name scan_mode_buffered
+
+# SCAN ENABLE TREE
+# scan_en reaches every flop and clock gate. It is built from the floorplan: a buf_16 at the north
+# pin, a buf_16 for each row of an 8 x 8 grid over the enables and a buf_8 for each tile, each set at
+# the centre of what it drives. repair_design then buffers the long row and column wires.
+set dbu [$block getDbUnitsPerMicron]
+lassign [[$block findBTerm scan_en] getFirstPinLocation] found pin_x pin_y
+insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -net [[[$block findBTerm scan_en] getNet] getName] \
+    -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu) - 15}]] \
+    -buffer_name scan_en_buffer -net_name scan_en_buffered
+set enable_net ""
+foreach pin [[[$block findBTerm scan_en] getNet] getITerms] {
+    if {[$pin isInputSignal]} {
+        set enable_net [[[$pin getInst] findITerm X] getNet]
+    }
 }
-estimate_parasitics -placement
+set enable_pins {}
+set x_min 1e12
+set x_max -1e12
+set y_min 1e12
+set y_max -1e12
+foreach pin [$enable_net getITerms] {
+    if {![$pin isInputSignal]} continue
+    lassign [$pin getAvgXY] found x y
+    lappend enable_pins [list $pin $x $y]
+    set x_min [expr {min($x_min, $x)}]
+    set x_max [expr {max($x_max, $x)}]
+    set y_min [expr {min($y_min, $y)}]
+    set y_max [expr {max($y_max, $y)}]
+}
+set grid 8
+set tiles {}
+foreach entry $enable_pins {
+    lassign $entry pin x y
+    set column [expr {min($grid - 1, int(($x - $x_min) * $grid / ($x_max - $x_min + 1)))}]
+    set row [expr {min($grid - 1, int(($y - $y_min) * $grid / ($y_max - $y_min + 1)))}]
+    dict lappend tiles "$row $column" $entry
+}
+
+# insert_buffer appends a number to the name that it is given, so each new buffer is found as the
+# driver of one of its loads.
+proc buffer_of {load} {
+    foreach pin [[$load getNet] getITerms] {
+        if {[$pin isOutputSignal]} {
+            return [$pin getInst]
+        }
+    }
+    error "no driver on the net of [[$load getInst] getName]"
+}
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+set rows {}
+foreach tile [lsort -dictionary [dict keys $tiles]] {
+    set loads {}
+    set sum_x 0
+    set sum_y 0
+    foreach entry [dict get $tiles $tile] {
+        lassign $entry pin x y
+        lappend loads $pin
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $loads]
+    set centre_x [expr {$sum_x / $count / double($dbu)}]
+    set centre_y [expr {$sum_y / $count / double($dbu)}]
+    set name scan_en_tile_[join $tile _]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [lmap load $loads {pin_name $load}] \
+        -location [list $centre_x $centre_y] -buffer_name $name -net_name $name
+    set buffer [buffer_of [lindex $loads 0]]
+    dict lappend rows [lindex $tile 0] [list $buffer $centre_x $centre_y]
+}
+foreach row [dict keys $rows] {
+    set loads {}
+    set sum_x 0
+    set sum_y 0
+    foreach entry [dict get $rows $row] {
+        lassign $entry buffer x y
+        lappend loads [pin_name [$buffer findITerm A]]
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $loads]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -load_pins $loads \
+        -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
+        -buffer_name scan_en_row_$row -net_name scan_en_row_$row
+}
+puts "scan_en: [llength $enable_pins] enables on [dict size $tiles] tiles in [dict size $rows] rows"
+
+# REPAIR
 # The case analysis on scan_en also hides its load from repair, so the enable tree is
-# built with it lifted.
+# repaired with it lifted, as the shift mode times it.
+estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]

@@ -136,18 +136,41 @@ for {set chain 0} {$chain < 8} {incr chain} {
     lset chains $chain $members
 }
 
-# No chain ends on a synchronizer's first stage, whose output must feed its second stage alone,
-# nor on a pin register.
+# CHAIN ENDS
+# Each chain begins at its flop nearest scan_in and ends at its flop nearest scan_out. No chain ends
+# on a synchronizer's first stage, whose output must feed its second stage alone, nor on a pin register.
+proc nearest {members port allowed} {
+    lassign [[[ord::get_db_block] findBTerm $port] getFirstPinLocation] found port_x port_y
+    set best -1
+    set nearest 0
+    for {set index 0} {$index < [llength $members]} {incr index} {
+        set flop [lindex $members $index]
+        if {![{*}$allowed $flop]} continue
+        lassign [$flop getLocation] x y
+        set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+        if {$best < 0 || $distance < $nearest} {
+            set best $index
+            set nearest $distance
+        }
+    }
+    return $best
+}
+proc may_begin {flop} {
+    return [expr {![pin_register $flop]}]
+}
+proc may_end {domain flop} {
+    return [expr {![first_stage $flop $domain] && ![pin_register $flop]}]
+}
 for {set chain 0} {$chain < 8} {incr chain} {
     set members [lindex $chains $chain]
     set domain [expr {$chain == 0 ? "pclk" : "clk"}]
-    for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
-        set flop [lindex $members $index]
-        if {![first_stage $flop $domain] && ![pin_register $flop]} break
-    }
+    set index [nearest $members "scan_in\[$chain\]" may_begin]
+    set members [concat [list [lindex $members $index]] [lreplace $members $index $index]]
+    set index [nearest [lrange $members 1 end] "scan_out\[$chain\]" [list may_end $domain]]
     if {$index < 0} {
         error "chain $chain has no flop that may end it"
     }
+    incr index
     set tail [lindex $members $index]
     set members [concat [lreplace $members $index $index] [list $tail]]
     lset chains $chain $members
@@ -156,6 +179,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
 # STITCH
 # The scan stage left every scan_out open, so each joins its chain's last Q. A register in front of
 # an SRAM pin inverter has a dont_touch output net, which is released only while its SCD load joins.
+set scan_delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__dlygate4sd3_1]
 set listing [open $flow_dir/scan_chains.txt w]
 for {set chain 0} {$chain < 8} {incr chain} {
     set members [lindex $chains $chain]
@@ -167,9 +191,22 @@ for {set chain 0} {$chain < 8} {incr chain} {
     }
     foreach flop $members {
         set held [$source isDoNotTouch]
-        $source setDoNotTouch 0
+        if {$held} {
+            # A pin register's output net can take no hold buffer, and its next flop may be clocked
+            # later, so the scan path leaves it through a delay cell that later hold repair can add to.
+            set name [$flop getName]_scan_delay
+            set delay [odb::dbInst_create $block $scan_delay_master $name]
+            $delay setLocation {*}[$previous getLocation]
+            $delay setPlacementStatus PLACED
+            set delayed [odb::dbNet_create $block ${name}_net]
+            $source setDoNotTouch 0
+            [$delay findITerm A] connect $source
+            $source setDoNotTouch 1
+            [$delay findITerm X] connect $delayed
+            set source $delayed
+        }
         [$flop findITerm SCD] connect $source
-        $source setDoNotTouch $held
+        set previous $flop
         set source [[$flop findITerm Q] getNet]
         if {$source eq "NULL"} {
             set source [odb::dbNet_create $block "[$flop getName]_scan"]

@@ -87,6 +87,11 @@ foreach sram [$block getInsts] {
             lappend missing "[$sram getName]/[[$pin getMTerm] getName]"
             continue
         }
+        # Each pin inverter becomes a clkinv_16, the strongest there is, for the pin's slew limit.
+        if {[[$driver getMaster] getName] ne "sky130_fd_sc_hd__clkinv_16"} {
+            $driver setDoNotTouch 0
+            $driver swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
+        }
         set shape [$pin getBBox]
         set pin_x [expr {([$shape xMin] + [$shape xMax]) / 2}]
         set pin_y [expr {([$shape yMin] + [$shape yMax]) / 2}]

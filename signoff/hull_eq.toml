@@ -1,5 +1,7 @@
 include = "signoff/hull_eq.limits.toml"
 design = "design.json"
+# In shift mode the tester drives one clock into both ports, and the shift SDC times them as one.
+related_clocks = [["clk", "pclk"]]
 
 [files]
 synth = "build/flow/synth.v"
