@@ -857,17 +857,73 @@ macro (an estimate).
 Clocking
 ========
 
-``clk`` enters at the north edge and is buffered down to the centre of the
-trellis band, where most of its sinks are, and the tree is built from there.
-The four group clock gates sit with their groups, at the root of each
-group's subtree, and the six capture gates sit in their wrappers next to the
-macros' data pins.
+``clk`` has about 6,300 sinks over the whole die, from the register file in
+the north band to the statistics SRAMs 60 um off the south edge, behind four
+group clock gates and six capture gates. A tree built from the sinks'
+centroid puts the SRAM pins and the gates on one sparse macro tree and then
+delays the register tree to match it. In the first routed runs that gave
+5.6 ns of mean insertion at ss, a 1.4 mm unbuffered net from the pin, and
+port registers up to 1.57 ns from the mean. We build the tree as a plan
+instead (``flow/cts.tcl``).
 
-``pclk`` serves only the register file and the APB side of ``eq_cdc``, which
-are placed in the north band next to the APB pins, so its tree stays small.
+- Trunk. A ``clkbuf_16`` stands at the north pin and four more follow every
+  500 um down the channel between the survivor SRAMs to the centre of the
+  branch roots, 1.5 mm in all. A ``clkbuf_16`` drives 500 um of met3 and the
+  next input with an edge well inside the limit, and five stages take about
+  0.8 ns at ss.
+- Branches. Each group clock gate is a branch, each SRAM wrapper's registers
+  are one, and the remaining free registers form a north and a south branch,
+  twelve in all. The tree builder builds each branch alone from its root
+  (``-clk_nets``), which keeps its levels local. A branch root is a
+  ``clkbuf_4``, because the builder skips a net driven by one of its own
+  buffer sizes.
+- Feeds. Each branch root is fed from the trunk's end by ``clkbuf_16`` stages
+  every 500 um along its own path, with one more at the root.
+- Balance. Every branch mean is measured at ss with the placement estimate,
+  and ``clkbuf_8`` stages (about 0.2 ns each) go in at the root of every early
+  branch until all means lie within 0.22 ns of the latest. The slowest branch
+  is the trellis gate's, at about 5.5 ns of late arrival: trunk 0.8 ns, feed
+  0.6 ns, gate 0.6 ns and five levels over 1,800 sinks.
+- SRAM clock pins. Each macro clock pin gets its own ``clkbuf_16`` on the leaf
+  net of its wrapper's chip-select register, so each macro is clocked with the
+  registers that drive its pins. Each capture gate hangs on the same leaf, and
+  the builder gives it a tree of its own along the read-data edge.
+- Leaf slew. A leaf whose registers see more than 0.22 ns of slew at ss (about
+  0.13 ns at tt, against the specification's 150 ps) hands its farther half of
+  registers to a copy of itself on the same input, so no register gets an
+  extra level.
+- Port registers. A register on a port path must lie within 0.5 ns of its
+  clock's mean arrival at every corner. We aim at 0.25 ns at the tree stage to
+  leave the rest for routing. Every leaf that clocks a port register more than
+  0.2 ns early gets ``clkbuf_8`` stages at its input.
+
+``pclk`` has 366 sinks in the north band. Its own tree is two levels deep and
+would arrive about 3.5 ns before ``clk``. In ``shift`` the tester drives one
+clock into both ports, and the shift constraints time the two as one clock,
+so capture paths between the domains are ordinary paths with hold. ``pclk``
+is therefore delayed at its root by ``clkbuf_16`` stages until its mean lies
+within 0.15 ns of ``clk``'s at ss. In ``func`` the two clocks are unrelated,
+their crossings keep the 10 ns bound without latency, and the delay costs
+nothing but a few cells.
+
+=====================================  ======================  ==============================
+Budget at ss, tree stage                Target                  Tree stage, placement estimate
+=====================================  ======================  ==============================
+``clk`` mean insertion                  5.5 ns or less          5.20 ns
+branch means                            within 0.22 ns          within 0.21 ns
+port registers about the mean           within 0.25 ns          -0.22 to +0.21 ns
+``pclk`` mean against ``clk``           within 0.15 ns          +0.02 ns
+register clock pin slew                 0.22 ns (0.13 at tt)    0.223 ns
+=====================================  ======================  ==============================
+
+The routed figures per clock, mode and corner come from
+``flow/clock_report.tcl`` and are given in the integration notes.
 
 In ``shift`` both clock ports carry the scan clock, and ``scan_en`` holds
-every gate open while the chains shift.
+every gate open while the chains shift. ``scan_en`` is buffered at placement
+from its north pin, with a ``buf_16`` for each of eight rows and a ``buf_8``
+for each tile of an 8 x 8 grid over its 6,348 loads, and repaired there with
+the enable free of case analysis.
 
 
 Timing budgets
@@ -895,7 +951,8 @@ Ports                        Clock  Outside delay     Left inside
 rx_* inputs, sb_ready        clk    5.1 ns            12.82 - 0.4 - 5.1 = 7.32 ns less setup
 rx_ready, sb_* outputs       clk    5.8 ns            12.82 - 0.4 - 5.8 = 6.62 ns, clock to output
 apb_* inputs and outputs     pclk   11 ns             25 - 0.8 - 11 = 13.2 ns
-scan_*                       both   20% of period
+scan_in[0], scan_out[0]      pclk   20% of period
+other scan_*, scan_en        clk    20% of period
 ===========================  =====  ================  ==============================================
 
 Inputs are driven by a ``buf_4`` and the clock ports by a ``clkbuf_4``.
@@ -916,10 +973,11 @@ and the wrapper is placed against the macro's data pins. The kit has typical
 Liberty only for both macros, so every macro timing figure is an estimate.
 
 The kit's macro Liberty puts a 0.04 ns slew limit on every address and
-write-mask pin (128 pins), and the timer cannot relax it. The ``clkinv_8`` at
-each pin meets it at ss into the pin's 6.9 fF and a short wire. A pin that a
-routed run shows cannot meet it is listed in the sign-off configuration with
-the measured slew as its reason.
+write-mask pin (128 pins), and the timer cannot relax it. Each pin is driven
+by its own inverter, which the flow makes a ``clkinv_16`` and fixes beside
+the pin, with the register in front of it. No cell meets 0.04 ns at ss, so
+each pin is listed in the sign-off configuration with the slew that the last
+routed run measured as its reason.
 
 Each trellis step closes its add-compare-select in one cycle as a loop:
 path-metric register, fifth-symbol mux, add, compare, select, register. With

@@ -199,7 +199,11 @@ dict for {name branch} $branches {
 foreach iterm $capture_gates {
     lappend branch_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
 }
-lappend branch_nets [[[$block findBTerm pclk] getNet] getName]
+# pclk gets a buffer at its pin first, as clk has, which becomes a clkbuf_16 once the tree is built.
+lassign [[$block findBTerm pclk] getFirstPinLocation] found pin_x pin_y
+set pclk_buffer [add_buffer pclk_pin $branch_buffer [list [microns $pin_x] [expr {[microns $pin_y] - 15}]] \
+    -net [[[$block findBTerm pclk] getNet] getName]]
+lappend branch_nets [[[$pclk_buffer findITerm X] getNet] getName]
 estimate_parasitics -placement
 clock_tree_synthesis \
     -clk_nets $branch_nets \
@@ -209,32 +213,37 @@ clock_tree_synthesis \
     -apply_ndr none \
     -repair_clock_nets
 
+$pclk_buffer swapMaster [[ord::get_db] findMaster $clock_buffer]
+
 # SRAMS ON THEIR WRAPPER BRANCH
-# Each clock pin and capture gate joins the leaf net of its wrapper's chip-select register.
-foreach iterm [concat $sram_pins $capture_gates] {
-    set wrapper [lindex [split [[$iterm getInst] getName] .] 0]
-    set register ""
-    set select [expr {[[$iterm getMTerm] getName] eq "clk0" ? "csb0" : "csb1"}]
-    foreach inst [$block getInsts] {
-        if {[string match "${wrapper}.${select}*" [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
-            set register $inst
-        }
+# Each macro clock pin and capture gate gets a clkbuf_16 of its own beside it, fed from the root of
+# its wrapper's branch, so that each macro is clocked with the registers that drive its pins. The
+# branch root, built small for the tree builder, becomes a clkbuf_16 too.
+set wrapper_roots {}
+dict for {name branch} $branches {
+    if {[string match u_s* $name]} {
+        set root [[dict get $branch gate] getInst]
+        $root swapMaster [[ord::get_db] findMaster $clock_buffer]
+        dict set wrapper_roots $name [[$root findITerm X] getNet]
     }
-    set leaf [[$register findITerm CLK] getNet]
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-        # The macro's clock pin is heavy, so it gets a buffer of its own on that leaf.
-        set driver [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] clk_sram_[string map {. _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]]
+}
+foreach iterm [concat $sram_pins $capture_gates] {
+    set inst [$iterm getInst]
+    set wrapper [lindex [split [$inst getName] .] 0]
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] \
+        clk_pin_[string map {. _} [$inst getName]]_[[$iterm getMTerm] getName]]
+    if {[[$inst getMaster] isBlock]} {
         set shape [$iterm getBBox]
         $driver setLocation [expr {([$shape xMin] + [$shape xMax]) / 2}] [expr {([$shape yMin] + [$shape yMax]) / 2}]
-        $driver setPlacementStatus PLACED
-        set pin_net [odb::dbNet_create $block [$driver getName]_net]
-        $pin_net setSigType CLOCK
-        [$driver findITerm A] connect $leaf
-        [$driver findITerm X] connect $pin_net
-        $iterm connect $pin_net
     } else {
-        $iterm connect $leaf
+        $driver setLocation {*}[$inst getLocation]
     }
+    $driver setPlacementStatus PLACED
+    set pin_net [odb::dbNet_create $block [$driver getName]_net]
+    $pin_net setSigType CLOCK
+    [$driver findITerm A] connect [dict get $wrapper_roots $wrapper]
+    [$driver findITerm X] connect $pin_net
+    $iterm connect $pin_net
 }
 
 # FEEDS
@@ -321,8 +330,9 @@ puts "CLOCK PLAN: clk mean [format %.3f [expr {1e9 * [dict get $clk_means ss]}]]
 # A leaf whose registers see more than 0.22 ns of slew at ss (about 0.13 ns at tt) becomes a
 # clkbuf_16, and one that is a clkbuf_16 already hands its farther half to a copy of itself on the
 # same input, set halfway to those registers, so that no register gets a level more than its neighbours.
+# A parent that drives more than seven cells takes no more copies.
 set split_count 0
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 2} {incr round} {
     estimate_parasitics -placement
     set slow {}
     foreach pin [sta::all_registers -clock_pins] {
@@ -343,6 +353,8 @@ for {set round 0} {$round < 3} {incr round} {
             incr resized
             continue
         }
+        set parent [[$inst findITerm A] getNet]
+        if {[llength [$parent getITerms]] > 8} continue
         lassign [$inst getLocation] x y
         set loads {}
         foreach iterm [[[$inst findITerm X] getNet] getITerms] {
