@@ -227,11 +227,13 @@ check-handoff-bad: handoff
 	python3 scripts/handoff/check_bad.py --handoff $(HANDOFF)
 
 # FULL SIGN-OFF
-# Every check runs even when an earlier one fails, and the target fails if any did.
+# Every check runs even when an earlier one fails, and the target fails if any did. A release run
+# gives SIGNOFF_FLAGS=--record, which renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: gds final-picture
 	@status=0; mkdir -p build/own; \
-	signoff run signoff/hull_eq.toml -j 8 --out build/signoff/full || status=1; \
+	signoff run signoff/hull_eq.toml -j 8 --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	python3 scripts/cells/check_cells.py $(FLOW)/synth.v $(FLOW)/place.v $(FLOW)/final.v $(FLOW)/final.def $(FLOW)/final.gds || status=1; \
 	openroad -python -exit -no_splash scripts/floorplan/check_floorplan.py $(FLOW)/final.odb || status=1; \
 	python3 scripts/scan/run_scan.py $(FLOW)/final.v --chains $(FLOW)/scan_chains.txt || status=1; \
