@@ -32,6 +32,8 @@ foreach layer [[ord::get_db_tech] getLayers] {
 }
 define_process_corner -ext_model_index 0 $rc
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
+write_spef $report_dir/clock_tree_$corner.spef
+read_spef $report_dir/clock_tree_$corner.spef
 set ::clock_tree_built 1
 read_constraints constraints/$mode.sdc
 

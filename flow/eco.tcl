@@ -22,6 +22,49 @@ foreach inst [$block getInsts] {
 set touched_nets {}
 global_route -start_incremental
 
+# CLOCK LEAF SLEW
+# A few leaves along the macro edges drive wires round a macro that the tree stage's estimate took
+# for much shorter. Each register clock pin over 0.22 ns of slew at ss on the extracted layout (about
+# 0.13 ns at tt) moves to a copy of its leaf set at the centre of the slow pins. The copy hangs on the
+# leaf's own input where that net drives eight cells or fewer, and behind the leaf otherwise.
+set slow_pins {}
+foreach pin [sta::all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= 0.22} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [regexp {__clkbuf_} [[[$driver getInst] getMaster] getName]]} {
+        dict lappend slow_pins [[$driver getInst] getName] $iterm
+    }
+}
+set copies 0
+dict for {name pins} $slow_pins {
+    set leaf [$block findInst $name]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $pins {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        incr sum_x $load_x
+        incr sum_y $load_y
+    }
+    set copy [odb::dbInst_create $block [$leaf getMaster] clk_eco_copy_[incr copies]]
+    $copy setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+    $copy setPlacementStatus PLACED
+    set copy_net [odb::dbNet_create $block [$copy getName]_net]
+    $copy_net setSigType CLOCK
+    set parent [[$leaf findITerm A] getNet]
+    if {[llength [$parent getITerms]] > 8} {
+        set parent [[$leaf findITerm X] getNet]
+    }
+    [$copy findITerm A] connect $parent
+    [$copy findITerm X] connect $copy_net
+    lappend touched_nets $parent $copy_net [[$leaf findITerm X] getNet]
+    foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+}
+puts $eco_report "clock leaves: [dict size $slow_pins] with register pins over 0.22 ns at ss, $copies copies"
+
 # FUNCTIONAL REPAIR
 # The margins leave room for the difference between the resizer's estimate and the extracted wires.
 # repair_design warns that the parasitics are extracted (EST-0027) and works all the same.
@@ -36,18 +79,32 @@ puts $eco_report "func after repair: setup ss [format %.3f [sta::worst_slack -co
 
 # SHIFT REPAIR
 # The shift constraints are read over the functional ones, and scan_en is left free, so that the
-# enable tree is repaired and shift hold is timed against each flop's own clock.
+# enable tree is repaired and shift hold is timed as sign-off times it. The functional bounds between
+# the two clocks are reset first, because the shift constraints time the clocks as one and a read
+# adds to what is there. The resets reach every flop straight from their ports in shift, through a
+# long tree that the diodes of the antenna repair slow further, so setup is repaired with a margin.
+unset_path_exceptions -from [get_clocks clk] -to [get_clocks pclk]
+unset_path_exceptions -from [get_clocks pclk] -to [get_clocks clk]
 read_constraints constraints/shift.sdc
 unset_case_analysis [get_ports scan_en]
 set_dont_use $delay_cells
 repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 1.2
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 0.05
+
+# SLEW AFTER HOLD REPAIR
+# Hold repair can leave a weak delay cell driving a long extracted wire to a second load, which
+# repair_design did not buffer on slew alone, so wires over 500 um are buffered too. Hold follows again.
+set_dont_use $delay_cells
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 500
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 0.05
 puts $eco_report "shift after repair: setup ss [format %.3f [sta::worst_slack -corner ss -max]] ns, hold ss [format %.3f [sta::worst_slack -corner ss -min]] ns, hold ff [format %.3f [sta::worst_slack -corner ff -min]] ns"
 
 # FUNCTIONAL HOLD AFTER THE SHIFT EDITS
 read_constraints constraints/func.sdc
-repair_timing -hold -hold_margin 0.03
+repair_timing -hold -hold_margin 0.08
 puts $eco_report "func after the shift edits: setup ss [format %.3f [sta::worst_slack -corner ss -max]] ns, hold ss [format %.3f [sta::worst_slack -corner ss -min]] ns, hold ff [format %.3f [sta::worst_slack -corner ff -min]] ns"
 
 # LEGALIZE THE CHANGES
