@@ -94,10 +94,10 @@ unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 0.05
 
 # SLEW AFTER HOLD REPAIR
-# Hold repair can leave a weak delay cell driving a long extracted wire to a second load, which
-# repair_design did not buffer on slew alone, so wires over 500 um are buffered too. Hold follows again.
+# Hold repair can leave a weak delay cell driving a long extracted wire, so slew and capacitance
+# are repaired once more on the extracted layout, and hold again after that.
 set_dont_use $delay_cells
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 500
+repair_design -slew_margin 20 -cap_margin 20
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 0.05
 puts $eco_report "shift after repair: setup ss [format %.3f [sta::worst_slack -corner ss -max]] ns, hold ss [format %.3f [sta::worst_slack -corner ss -min]] ns, hold ff [format %.3f [sta::worst_slack -corner ff -min]] ns"
