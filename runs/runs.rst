@@ -14,6 +14,8 @@ Run  Commit    Stage reached           WNS (ns)               TNS (ns)  Hold (ns
 3    14d9096   ECO 1                   +0.335 (shift -21.07)  0         -0.822 (shift)  0         0        603,397     r03_routed_signoff.rst, sign-off --only
 4    06b53e4   ECO 2                   +0.028 (shift +2.241)  0         +0.033          0         0        607,609     r04_second_eco.rst, sign-off --only
 5    not kept  ECO 3                   +0.025                 0         -0.440          0         not run  not read    r05_third_eco_discarded.rst, sign-off --only
+6    1ace53e   global route            +0.525 (flow)          0         -0.026 (flow)   0         not run  not read    r06_clock_plan_first_rebuild.rst, stopped in routing
+7    c44d6b2   full sign-off, clean    +0.874 (shift -2.222)  0         -0.397 (shift)  0         0        605,497     r07_clean_rebuild.rst, clean checkout
 ===  ========  ======================  =====================  ========  ==============  ========  =======  ==========  ================================================
 
 Area is standard-cell area without macros (1,519,579 um2 for the six SRAMs).
