@@ -13,7 +13,8 @@ flow run that covers it.
 The results are those of the ten testbench runs at commit 38f6212, made with
 ``signoff run --only design,bench`` (14 of 14 design items and 14 of 14 bench
 items passed). A row stays "not run yet" until its covering run has been
-made. None of the flow's checks past placement has run yet.
+made. The flow results are those of run 8, a clean ``make signoff`` of
+commit 3945178 (see the runs table).
 
 .. list-table::
    :header-rows: 1
@@ -111,9 +112,9 @@ made. None of the flow's checks past placement has run yet.
        macro port are written in the floorplan script.
      - floorplan check in CI, and zero global-route overflow at the macro
        edges
-     - passes: the floorplan check passes on the placed design in CI, and
-       global routing ended with zero overflow (run 3). The strip east of the
-       macro rows is about 191 um.
+     - passes: the floorplan check passes on the placed design in CI and on
+       the routed layout, and global routing ends with zero overflow (run 8).
+       The strip east of the macro rows is about 191 um.
    * - B2
      - The outline rested on one reading of 45%. Read as density in the area
        that the macros leave, the core would be 1,324 x 1,986 um, where
@@ -134,20 +135,20 @@ made. None of the flow's checks past placement has run yet.
        two-entry skid buffer, and APB uses one wait state.
      - backpressure run with a random ``sb_ready``, and placed timing of that
        path
-     - passes: backpressure run, and the ``sb_ready`` path has +2.67 ns of
-       slack at placement (run 2)
+     - passes: backpressure run, and the ``sb_ready`` path has +1.54 ns of
+       slack at ss on the routed layout (run 7)
    * - B4
      - The SDC cannot relax the macros' 0.04 ns slew limit on the 128 address
        and write-mask pins, since the timer keeps the tighter limit.
      - medium
-     - Each such pin gets its own ``clkinv_8`` placed at the pin. A pin that
-       a routed run shows cannot meet the limit is listed with its measured
-       slew.
+     - Each such pin gets its own inverter placed and fixed at the pin, a
+       ``clkinv_16`` in the flow. A pin that a routed run shows cannot meet
+       the limit is listed with its measured slew.
      - electrical check at ss on the routed design
-     - the routed runs show the limit cannot be met. After hold delay cells
-       were moved off the pins and every inverter made a clkinv_16, the pins
-       measure 0.093 to 0.269 ns at ss, so all 128 are listed with their
-       figures (run 4)
+     - the routed runs show the limit cannot be met. With every inverter a
+       fixed clkinv_16 and no cell allowed between inverter and pin, all 128
+       pins are listed with the slews of run 8, and the floorplan check
+       holds every inverter at its pin
    * - B5
      - Tap and fill cells have no Liberty view. A list derived from Liberty
        alone leaves one- and two-site gaps unfilled, which breaks the n-well
@@ -208,4 +209,5 @@ made. None of the flow's checks past placement has run yet.
      - the structure, through the sign-off crossing check, since RTL
        simulation cannot show metastability. The reset runs sweep each reset
        over every cycle of a transfer.
-     - reset sweep passes, crossing check not run on a final netlist yet
+     - passes: reset sweep, and sign-off's crossing check on the final
+       netlist in both modes (11 of 11 items, run 8)

@@ -23,11 +23,14 @@ Clocks
   to ``clk``, and the block synchronizes every crossing itself.
 - In scan shift both ports carry the 20 MHz scan clock.
 
-Both clock ports are on the north edge. The block's timing assumes that each
-is driven by the equivalent of a ``sky130_fd_sc_hd__clkbuf_4``. Clock
-insertion delay at the registers averages 5.63 ns at ss on the routed
-design (sign-off, run 4). The port registers still spread 1.57 ns around that
-mean against the 0.5 ns that the specification allows, which is open.
+Both clock ports are on the north edge, and each drives one ``clkbuf_16``
+beside its pin. The block's timing assumes that each port is driven by the
+equivalent of a ``sky130_fd_sc_hd__clkbuf_4``. The tree is described in the
+specification, section *Clocking*. ``pclk`` is delayed inside the block to
+arrive with ``clk``, because in shift mode both ports carry the one scan
+clock.
+
+@@CLOCKTABLE@@
 
 Resets
 ------
@@ -41,8 +44,9 @@ running. A shorter pulse, or one with a stopped clock, is not supported.
 The order is free. Either reset can be asserted alone at any time, and the two
 can be released in either order. After a core reset the block takes no burst
 until both sides are out of reset, the statistics are cleared and one
-configuration transfer has completed, which took 272 ``clk`` cycles after
-``rst_n`` release in the testbench's reset runs at commit 38f6212. Software can
+configuration transfer has completed, which takes 270 to 272 ``clk``
+cycles after ``rst_n`` release by the phase of ``pclk`` (specification,
+section *Resets*). Software can
 poll STATUS.CORE_READY for that point. A reset of the register file alone
 leaves the core running on its last configuration.
 
@@ -96,23 +100,36 @@ The block's power pins are on met5. Inside the block the grid uses met1 rails
 and met4 and met5 straps, and the static drop is held to 3% per rail, with an
 estimated 5 mW per macro. That limit covers the block alone, and the chip's
 own drop adds to it. The power pins are VPWR and VGND, on met5 straps
-(97 and 98 pin shapes). On the sustained workload the routed block draws
-89.4 mW at tt, of which sign-off books 53.3 mW to the six macros (it adds the
+(98 pin shapes each). On the sustained workload the routed block draws
+90.5 mW at tt, of which sign-off books 53.3 mW to the six macros (it adds the
 specification's 5 mW estimate per macro), and the static drop is 0.044%
-(sign-off, run 4).
+(sign-off, run 8).
+
+Signals route on met1 to met4, and the power grid uses met4 and met5
+straps. The top may route on met5 over the block between the block's supply
+straps, and must not route on met1 to met4 inside the outline. The LEF
+abstract carries the obstructions.
 
 Scan
 ----
 
 - ``scan_mode`` = 1 selects test mode. It bypasses both reset synchronizers,
   so the tester drives the resets from the ports.
-- ``scan_en`` shifts every chain and opens every clock gate.
+- ``scan_en`` shifts every chain and opens every clock gate. It is buffered
+  inside the block from its north pin to its 6,348 loads.
 - There are eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, one for
   the ``pclk`` flops and seven for ``clk``. Each chain stays on one clock, so
-  the chip needs no lockup latch at the block boundary.
+  the chip needs no lockup latch at the block boundary. Each begins at its
+  flop nearest its ``scan_in`` pin and ends at its flop nearest its
+  ``scan_out`` pin.
 - Chain 0 holds the 366 ``pclk`` flops. Chains 1 to 7 hold 853 or 854
   ``clk`` flops each, 6,338 in all.
-- The scan ports are timed at 20% of the period in and out.
+- The tester must drive one clock into both ``clk`` and ``pclk``, with one
+  phase. The shift constraints time the two ports as one clock at 20 MHz, and
+  the block was closed that way.
+- ``scan_in``, ``scan_out`` and ``scan_en`` are timed at 20% of the 50 ns
+  period in and out, ``scan_in[0]`` and ``scan_out[0]`` against ``pclk`` and
+  the rest against ``clk``.
 
 In ``func`` mode ``scan_en`` and ``scan_mode`` must be tied to 0.
 
@@ -120,28 +137,51 @@ In ``func`` mode ``scan_en`` and ``scan_mode`` must be tied to 0.
 Hand-off
 ========
 
-=========================  ==================================================================  ==================
-View                       Contents                                                            Status
-=========================  ==================================================================  ==================
-GDS                        final layout of ``hull_eq`` with the six macros                     built, not signed
-Netlist                    final Verilog netlist                                               built, not signed
-SDC                        one file per mode, ``func`` and ``shift``                           built, not signed
-SPEF                       extracted parasitics of the final layout                            script only
-LEF abstract               outline, pins, blockages and power pins                             script only
-Liberty abstract           port timing at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95          script only
-Pin-order file             west-edge and north-edge pin order                                  ``flow/pin_order.txt``
-Cell-list script           ``scripts/cells/approved_cells.py``                                 in the repository
-=========================  ==================================================================  ==================
+``make handoff`` writes every view into ``build/handoff`` from the final
+routed database and GDS, and ``make signoff`` runs it after the sign-off.
 
-``make gds`` builds the GDS and the final netlist, and ``make handoff``
-writes every view into ``build/handoff``. The abstract and timing-model
-scripts have run only on the clock-tree database so far, so the views marked
-"script only" have not been made from the routed layout.
+=========================  ==================================================================
+View                       Contents
+=========================  ==================================================================
+``hull_eq.gds``            final layout with the six macros
+``hull_eq.v``              final netlist without supply pins, for timing and simulation
+``hull_eq_physical.v``     final netlist with ``VPWR``, ``VGND`` and the physical cells
+``hull_eq.lef``            outline, pins on their layers in the pin order, obstructions on met1 to met4, supply straps on met5 as pins
+``hull_eq_<corner>.lib``   port timing of both clocks, clock pin capacitance and insertion, leakage and area, at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+``hull_eq_<corner>.spef``  extracted parasitics of the final layout, one file per corner
+``hull_eq_func.sdc``       the ``func`` constraints with the mean clock arrival as numbers
+``hull_eq_shift.sdc``      the same for ``shift``
+``pin_order.txt``          west-edge and north-edge pin order, as in the repository
+``approved_cells.py``      the cell-list script, as in the repository
+=========================  ==================================================================
 
-Every view is built by ``make`` from the repository and the installed tools.
-The kit has typical-only Liberty for the SRAM macros, so the Liberty abstract
-at the ss and ff corners rests on estimated macro timing, and is marked as
-such when it is delivered.
+The hand-off check (``flow/check_handoff.tcl``) compares each view with the
+layout it came from: the abstract's pins, sides and order, both netlists, the
+Liberty port list, and the copies of the pin-order file and the cell-list
+script. It also times every port edge at ss_100C_1v60 and ff_n40C_1v95 twice,
+on the routed layout with its extracted parasitics and on the Liberty view
+placed in a one-instance top. Both use the delivered functional SDC, with
+each SDC driver replaced by the slew that it gives at the port. The two
+slacks must agree within 20 ps. The view's setup and hold values already
+include the block's 5% OCV, and its clock-to-output tables are set to the
+layout's underived arrival at the 20 fF output load, so the chip's derates
+apply to them as to any cell. 20 ps is under half the 50 ps hold
+uncertainty. The check also fails on any removed cell named in a netlist,
+the LEF, a Liberty or SPEF file, an SDC or the GDS. ``make
+check-handoff-bad`` plants a missing pin, shifted setup and hold values and
+removed cells, and the check must fail on each.
+
+@@HANDOFFFIGURES@@
+
+The delivered SDC gives each port delay as its budget plus or minus the mean
+clock arrival measured on the final layout. Its ``-max`` values carry the ss
+arrival and its ``-min`` values the ff arrival, so it is meant for setup at ss
+and hold at ff. Read at one corner for both, it reports the other check off
+by the difference in arrival.
+
+The kit has typical-only Liberty for the SRAM macros, so the Liberty views at
+ss and ff rest on estimated macro timing and leakage, and say so in their
+comment.
 
 
 Cell list
@@ -156,9 +196,13 @@ flow fails on any. Cells that the chip adds around the block (fill, hold
 buffers, ties) must be drawn from the same list.
 
 
-Figures still to come
-=====================
+Estimated or unchecked
+======================
 
-- a signed-off layout (the open items stand in ``signoff/pending``),
-- the hand-off views built from the routed layout,
-- clock insertion delay within the port-skew limit.
+- Every SRAM timing and power figure rests on the kit's typical-only views,
+  with a 10% derate at ss and ff, and 5 mW per macro for the IR drop.
+- The Liberty views were read only by OpenSTA.
+- The abstract's pin boxes were compared with the database by name, side and
+  order, not by coordinates.
+- Shift-mode port timing is not part of the Liberty views, which are written
+  for ``func``.

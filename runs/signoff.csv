@@ -7,16 +7,16 @@ hull_eq,bench_held_writes,16
 hull_eq,bench_reset_to_ready_cycles,272
 hull_eq,bench_stall_cycles,5000
 hull_eq,bench_stall_live_bursts,4
-hull_eq,cell_area_um2,603286
-hull_eq,core_area_um2,4.70616e+06
-hull_eq,die_area_um2,4.83261e+06
-hull_eq,excepted_endpoints,14994
-hull_eq,exceptions,15
-hull_eq,hold_slack_ns,-0.820961
+hull_eq,cell_area_um2,608575
+hull_eq,core_area_um2,4.71342e+06
+hull_eq,die_area_um2,4.83756e+06
+hull_eq,excepted_endpoints,1870
+hull_eq,exceptions,11
+hull_eq,hold_slack_ns,-0.037917
 hull_eq,max_delays_ns,10
 hull_eq,period_ns,12.82
-hull_eq,power_mw,89.3999
-hull_eq,setup_slack_ns,-21.0679
-hull_eq,synth_cells,51284
-hull_eq,timed_endpoints,33786
-hull_eq,wire_length_um,2.94086e+06
+hull_eq,power_mw,90.4563
+hull_eq,setup_slack_ns,-0.20218
+hull_eq,synth_cells,51058
+hull_eq,timed_endpoints,33812
+hull_eq,wire_length_um,3.04466e+06

@@ -51,7 +51,7 @@ name = [
     "u_smp0.u_macro/wmask0[2]",
     "u_smp0.u_macro/wmask0[3]",
 ]
-reason = "Each pin is driven by a clkinv_16 12 to 41 um away, and measures 0.137 to 0.163 ns at ss, 0.083 to 0.099 at tt and 0.062 to 0.073 at ff (worst addr0[3]), against the kit's 0.04 ns."
+reason = "Each pin is driven by a clkinv_16 fixed beside it, and measures 0.089 to 0.095 ns at ss, 0.056 to 0.059 ns at tt and 0.042 to 0.044 ns at ff (worst wmask0[2]) in run 8, against the kit's 0.04 ns."
 
 [[timing.macro_pin]]
 name = [
@@ -78,7 +78,7 @@ name = [
     "u_smp1.u_macro/wmask0[2]",
     "u_smp1.u_macro/wmask0[3]",
 ]
-reason = "Each pin is driven by a clkinv_16 11 to 34 um away, and measures 0.096 to 0.154 ns at ss, 0.060 to 0.090 at tt and 0.045 to 0.064 at ff (worst addr1[4]), against the kit's 0.04 ns."
+reason = "Each pin is driven by a clkinv_16 fixed beside it, and measures 0.089 to 0.098 ns at ss, 0.056 to 0.062 ns at tt and 0.042 to 0.045 ns at ff (worst addr1[7]) in run 8, against the kit's 0.04 ns."
 
 [[timing.macro_pin]]
 name = [
@@ -105,7 +105,7 @@ name = [
     "u_srv0.u_macro/wmask0[2]",
     "u_srv0.u_macro/wmask0[3]",
 ]
-reason = "Each pin is driven by a clkinv_16 10 to 50 um away, and measures 0.137 to 0.168 ns at ss, 0.083 to 0.101 at tt and 0.062 to 0.074 at ff (worst addr0[7]), against the kit's 0.04 ns."
+reason = "Each pin is driven by a clkinv_16 fixed beside it, and measures 0.089 to 0.095 ns at ss, 0.056 to 0.060 ns at tt and 0.042 to 0.044 ns at ff (worst wmask0[0]) in run 8, against the kit's 0.04 ns."
 
 [[timing.macro_pin]]
 name = [
@@ -132,7 +132,7 @@ name = [
     "u_srv1.u_macro/wmask0[2]",
     "u_srv1.u_macro/wmask0[3]",
 ]
-reason = "Each pin is driven by a clkinv_16 10 to 52 um away, and measures 0.131 to 0.265 ns at ss, 0.078 to 0.146 at tt and 0.057 to 0.102 at ff (worst addr1[2]), against the kit's 0.04 ns."
+reason = "Each pin is driven by a clkinv_16 fixed beside it, and measures 0.089 to 0.096 ns at ss, 0.056 to 0.061 ns at tt and 0.042 to 0.044 ns at ff (worst wmask0[2]) in run 8, against the kit's 0.04 ns."
 
 [[timing.macro_pin]]
 name = [
@@ -157,7 +157,7 @@ name = [
     "u_sta0.u_macro/wmask0[2]",
     "u_sta0.u_macro/wmask0[3]",
 ]
-reason = "Each pin is driven by a clkinv_16 10 to 31 um away, and measures 0.096 to 0.131 ns at ss, 0.060 to 0.078 at tt and 0.044 to 0.056 at ff (worst addr1[7]), against the kit's 0.04 ns."
+reason = "Each pin is driven by a clkinv_16 fixed beside it, and measures 0.089 to 0.096 ns at ss, 0.056 to 0.060 ns at tt and 0.042 to 0.045 ns at ff (worst addr1[7]) in run 8, against the kit's 0.04 ns."
 
 [[timing.macro_pin]]
 name = [
@@ -182,7 +182,7 @@ name = [
     "u_sta1.u_macro/wmask0[2]",
     "u_sta1.u_macro/wmask0[3]",
 ]
-reason = "Each pin is driven by a clkinv_16 10 to 33 um away, and measures 0.093 to 0.166 ns at ss, 0.058 to 0.098 at tt and 0.043 to 0.069 at ff (worst addr0[6]), against the kit's 0.04 ns."
+reason = "Each pin is driven by a clkinv_16 fixed beside it, and measures 0.088 to 0.094 ns at ss, 0.056 to 0.060 ns at tt and 0.042 to 0.044 ns at ff (worst wmask0[2]) in run 8, against the kit's 0.04 ns."
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -9,53 +9,87 @@ with per-survivor feedback of the fifth tap, and sends 116 six-bit soft bits
 with a timing offset and an SNR code to the channel decoder. It is built for
 sky130hd at 78 MHz on the fab's approved cell list, with six SRAM macros.
 
-**Status: not signed off.** The RTL is frozen at commit fe64e54. The design
-is routed at full size with a GDS that passes the kit's DRC and LVS, and the
-last sign-off runs still fail on the items in `signoff/pending` (see Open
-items).
+**Status: not signed off.** Release 1.0 is commit 3945178. A clean
+`make signoff` of that commit (run 8) ends in `SIGNOFF FAIL` on three
+checks, `slack`, `electrical` and `clocks`, with 26 of 29 judged checks
+passing, DRC and LVS among them, and every own check and the hand-off check
+passing. The failing items stand in `signoff/pending` with their figures and
+causes (see Open items). The RTL is frozen at commit fe64e54.
 
-<img src="runs/r04_eco.png" width="240" alt="routed hull_eq: survivor SRAMs at the top, sample SRAMs in the middle, statistics SRAMs at the bottom, logic in the bands between">
+<img src="runs/r08_release.png" width="240" alt="routed hull_eq: survivor SRAMs at the top, sample SRAMs in the middle, statistics SRAMs at the bottom, logic in the bands between">
 
 ## Targets and measured results
 
-| Target | Required | Measured | Run |
+All figures are from run 8 (`make signoff` on a clean clone of commit
+3945178), sign-off unless the column says otherwise.
+
+| Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | 12.82 ns, setup slack >= 0 | +0.028 ns (func), +2.241 ns (shift, 50 ns) | sign-off, run 4, commit 06b53e4 |
-| Hold at ff, 1.95 V, -40 C, 50 ps | >= 0 | +0.033 ns, both modes | sign-off, run 4 |
-| Burst interval, sustained | <= 1,600 cycles | 1,353 cycles at BMU_COUNT 4 (1,053 at 8, 902 at 16) | testbench workload, commit 38f6212 |
+| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | 12.82 ns, setup slack >= 0 | +0.883 ns (func); shift (50 ns) -0.202 ns at two diode pins on the reset tree, open | sign-off |
+| Hold at ff, 1.95 V, -40 C, 50 ps | >= 0 | -0.038 ns at one scan input (func and shift), open; +0.090 ns at ss, +0.003 ns at tt | sign-off |
+| Port registers about the mean clock arrival | 0.5 ns (func), 1.5 ns (shift), every corner | 0.484 ns func at ss (0.271 tt, 0.170 ff), 1.342 ns shift at ss | sign-off |
+| Register clock-pin slew at tt | <= 150 ps | 305 ps, 11 of 6,338 pins over, open | sign-off |
+| Slew and capacitance limits | met | 53 pins over 1.5 ns at ss and 4 caps over, on two nets, open | sign-off |
+| Clock-domain crossings, both modes | every crossing listed and structured | pass, 11 of 11 items | sign-off |
+| Burst interval, sustained | <= 1,600 cycles | 1,353 cycles at BMU_COUNT 4 (1,053 at 8, 902 at 16) | testbench workload |
 | Front-end time | <= 900 cycles | 731 cycles | front-end unit bench, commit ea981cc |
-| Size | about 38,000 cells | 51,284 cells after synthesis at BMU_COUNT 4 | run 2, commit b7fef9b |
-| Outline | 1.5:1, west edge long, 45% utilization at RTL freeze | 1794.9 x 2692.4 um die, 45.0% after placement, 46.3% routed | runs 2 and 4 |
-| Static IR drop, 5 mW per SRAM | <= 3% per rail | 0.044% | sign-off, run 4 |
-| DRC and LVS on the GDS | clean | clean | sign-off, run 4 |
-| Removed cells in any netlist or the GDS | none | none in the synthesized, placed and final netlists and the GDS | `scripts/cells/check_cells.py`, run 4 |
-| West-edge pin order | as `flow/pin_order.txt` | holds on the placed and routed databases | `scripts/floorplan/check_floorplan.py` |
-| Testbench | every soft bit and field equal to the model | 10 runs pass on RTL, synthesized and final netlists | sign-off bench and gatesim, run 3 |
-| Coverage | 90% of lines and branches | 99.85% lines, 99.46% branches | sign-off coverage, commit 52430fd |
-| Mutants | 26 of 30 and 14 of 20 caught | 26 of 30 (one set aside) and 16 of 20 | sign-off mutants, commit 52430fd |
-| Clock and electrical limits | met | port-register skew 1.566 ns (0.5 allowed), clock-pin slew 268 ps (150 allowed), 73 pins over 1.5 ns slew | sign-off, run 4 |
+| Size | about 38,000 cells (estimate); the specification's limit 76,000 | 51,058 standard cells after synthesis (by unit in the specification, *Cells by unit*) | sign-off size, `scripts/size/unit_cells.py` |
+| Outline | 1.5:1, west edge long, die area 4.820 to 4.845 mm² | 1795.8 x 2693.8 um, 4.838 mm², 46.3% utilization, 608,575 um² of cells | sign-off goals |
+| Static IR drop, 5 mW per SRAM | <= 3% per rail | 0.044% | sign-off |
+| Power on the workload, tt | reported | 90.5 mW, 53.3 mW of it the six macros (estimate) | sign-off |
+| DRC, LVS and antennas on the GDS | clean | clean | sign-off |
+| Equivalence, RTL and gate-level simulation | pass | pass | sign-off equiv, rtl, gatesim |
+| Removed cells in any netlist, the GDS or a hand-off view | none | none | `scripts/cells/check_cells.py`, hand-off check |
+| Pin order, pin sides, SRAM pin drivers | as the specification | pass on the routed layout | `scripts/floorplan/check_floorplan.py` |
+| Scan chains on the final netlist | every chain shifts | 8 chains, 6,338 flops, pass | `scripts/scan/run_scan.py` |
+| Testbench | every soft bit and field equal to the model | 10 runs pass on RTL, synthesized and final netlists | sign-off bench and gatesim |
+| Coverage | 90% of lines and branches | 99.85% lines, 99.46% branches | sign-off coverage |
+| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 16 of 20; the RTL assertions catch three more | sign-off mutants, `make check-rtl-asserts` |
+| Hand-off views | built from the final layout and checked | pass, port timing of the Liberty views within 20 ps of the layout | `make handoff` |
 
-The specification's limits file plans 76,000 cells, twice the requirements'
-estimate of about 38,000. The size check is therefore looser than the
-requirement; the design is compared with 38,000 above.
-
-## Using it
+## Building and the hand-off views
 
 The test command, which CI runs:
 
     make ci
 
-It runs `signoff run signoff/hull_eq.toml --only lock,design,bench,mutants`,
-the flow through placement, the early sign-off on the placed database, the
-cell-list and floorplan checks and each check's bad input. Other targets:
-`make place` (flow through detailed placement), `make cases` regenerates the
-test vectors from the model, `bash scripts/bench/throughput.sh` measures the
-burst interval at BMU_COUNT 4, 8 and 16.
+It runs `signoff run signoff/hull_eq.toml --only lock,design,bench,coverage,mutants`,
+the testbench with the RTL assertions (`make check-rtl-asserts`), the
+four-state simulation, the flow through placement, the early sign-off on the
+placed database, the cell-list and floorplan checks, and each own check's bad
+input. It takes about 15 minutes.
 
-Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF
-PASS is signed off), Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus
-Verilog 13, KLayout and Python 3, and the sky130A PDK with
-sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
+The whole build and sign-off, from an empty `build/`:
+
+    make signoff
+
+It runs every flow stage to the GDS, `signoff run` on the result, the own
+checks (cell list, floorplan, scan shift on the final netlist, four-state
+simulation, RTL assertions, clock-tree report per mode and corner) and each
+own check's bad input, and then builds and checks the hand-off views. It
+takes about 80 minutes on 8 threads and fails if any part fails. A release
+run adds `SIGNOFF_FLAGS=--record`, which renews `runs/signoff.csv`.
+
+The hand-off views alone, once the layout exists:
+
+    make handoff
+
+writes to `build/handoff`: the GDS, the final netlist with and without
+supply pins, the LEF abstract, Liberty at ss_100C_1v60, tt_025C_1v80 and
+ff_n40C_1v95, SPEF per corner, the delivered SDC for `func` and `shift`, the
+pin-order file and the cell-list script. `make check-handoff-bad` shows the
+hand-off check failing on planted faults. The integration notes describe
+each view.
+
+Other targets: `make place` (flow through detailed placement), `make cases`
+regenerates the test vectors from the model, `bash scripts/bench/throughput.sh`
+measures the burst interval at BMU_COUNT 4, 8 and 16,
+`python3 scripts/size/unit_cells.py` counts cells by unit.
+
+Tools the build needs: the machine's `signoff` command (the project's
+sign-off; only SIGNOFF PASS is signed off), Yosys with `read_slang`,
+OpenROAD, Verilator 5, Icarus Verilog 13, KLayout and Python 3, and the
+sky130A PDK with sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
 
 ## Layout of the repository
 
@@ -64,40 +98,38 @@ sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
 | `rtl/` | SystemVerilog RTL, one module per file; `hull_eq.sv` is the top |
 | `model/` | bit-exact reference model, burst generator, model self-tests |
 | `tests/cases/` | generated test vectors (with their generator) and bad inputs for the own checks |
-| `tb/` | the self-checking testbench, SRAM simulation models, unit benches |
+| `tb/` | the self-checking testbench, RTL assertions, SRAM simulation models, unit benches |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | Yosys and OpenROAD scripts, one per stage, and the pin-order file |
-| `scripts/` | cell list and its check, floorplan check, throughput script |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, hand-off scripts, the pin-order file |
+| `scripts/` | cell list and its check, floorplan check, scan and four-state simulations, size by unit, sign-off helpers |
 | `signoff/` | sign-off configuration, the specification's limits, pending items |
 | `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), review table, integration notes |
-| `runs/` | runs table and run records |
+| `runs/` | runs table, run records and the sign-off figure record |
 
 ## Open items
 
-Each item below stands in `signoff/pending` with its figure.
+Each item below stands in `signoff/pending` with its figure and cause.
 
-- Port-register clock skew (1.566 ns at ss against 0.5 ns) and the clock-pin
-  slew at the core reset synchronizer (268 ps against 150 ps) need changes to
-  the clock tree.
-- The `scan_en` trunk (73 pins over 1.5 ns slew at ss), two loads on new nets
-  and the read-data load of one SRAM (32.69 fF against 27.56 fF) need one more
-  ECO pass extracted from the routed layout.
-- `scan_en` launched from the other shift clock is false-pathed, because the
-  specification's 10 ns input budget alone fills the 10 ns crossing bound. The
-  crossing check fails on these paths until the budget and the bound are
-  settled in the specification.
-- The 128 SRAM address and mask pins cannot meet the kit's 0.04 ns slew limit
-  from a clkinv_16 at the pin (0.093 to 0.269 ns at ss); each is listed under
-  `[[timing.macro_pin]]` with its figure.
-- On the routed layout after the second ECO, the 128 SRAM pin inverters are
-  no longer fixed and 56 of them sit 25 to 52 um from their pins, which the
-  floorplan check reports (`floorplan_check` in `signoff/pending`).
-- A third ECO pass (run 5) cleared the read-data loads and most of the
-  `scan_en` slew but opened a 0.440 ns hold miss and an antenna net, so it was
-  not kept; its record says what the next attempt must add.
-- The whole flow has not been rerun from a clean checkout to GDS with the
-  final scripts (`make signoff` does it).
-- Eight mutants survive; each is argued equivalent or not observable at the
-  ports in the verification section of the specification.
-- The window rule picks a sidelobe window on about 0.25% of noise-free bursts
-  in model runs (specification, timing window).
+- Shift setup at ss misses by 0.202 ns at two antenna diode pins on the
+  `rst_n` tree, which in shift runs straight to every flop under the 10 ns
+  bound. The ECO's antenna repair adds those diodes after its timing repair.
+- Hold at ff misses by 0.038 ns at one scan input,
+  `table_shift[1]` into the SRAM pin register `u_smp1.read_address_n[3]`.
+- 11 register clock pins exceed 150 ps of slew at tt (worst 305 ps), all on
+  the ECO's leaf copies, whose new nets took antenna diodes after the copies
+  were placed.
+- 53 pins exceed 1.5 ns of slew at ss on two nets: a scan input fed through
+  a `clkbuf_1` 1.07 mm away (`wire3640`), and a hold cell (`hold3644`) that
+  drives a scan input beside it and an inverter 500 um away. Neither was
+  buffered by the ECO's repair on extracted parasitics.
+- The 128 SRAM address and mask pins cannot meet the kit's 0.04 ns slew
+  limit from any cell. With a fixed `clkinv_16` beside each pin they measure
+  0.089 to 0.098 ns at ss (up to 0.269 ns in run 4), and each macro's entry
+  under `[[timing.macro_pin]]` gives its figures from run 8.
+- Port-register skew passes at ss with 16 ps to spare (0.484 ns against
+  0.5 ns), so a change to the tree may break it.
+- Eight mutants survive in sign-off's draw; three of them are caught by the
+  RTL assertions, which sign-off does not run, and the rest are argued in
+  the verification section of the specification.
+- The window rule picks a sidelobe window on about 0.25% of noise-free
+  bursts in model runs (specification, timing window).
