@@ -12,7 +12,7 @@ OPENROAD := openroad -exit -no_init -no_splash
 KIT := $(PDK_ROOT)/sky130A/libs.ref
 RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
-.PHONY: all flow ci cells synth floorplan macros pins pdn tap scan place picture cts global_route route eco final gds final-picture \
+.PHONY: all flow ci cells synth floorplan macros pins pdn tap scan place picture cts global_route route eco eco2 final gds final-picture \
 	check-cells check-cells-bad check-floorplan check-floorplan-bad signoff-ci signoff-early clean-flow
 
 all: flow
@@ -83,21 +83,26 @@ route: global_route
 	@$(STAGE) route $(FLOW)/route.odb -- flow/route.tcl $(OPENROAD_INPUTS) $(FLOW)/global_route.odb \
 		-- $(OPENROAD) flow/route.tcl
 
-# The ECO extracts the route stage's layout with the sign-off rules, one corner a session.
-ECO_PARASITICS := $(FLOW)/eco_parasitics
+# Each ECO round extracts the layout that it starts from with the sign-off rules, one corner a
+# session. The first round starts from the routed layout, and the second from the first's.
 ECO_CORNERS := ss_100C_1v60 ff_n40C_1v95
-eco: route
+define eco_round
 	@for corner in $(ECO_CORNERS); do \
-		$(STAGE) eco_parasitics_$$corner $(ECO_PARASITICS)/$$corner.spef -- flow/eco_parasitics.tcl flow/setup.tcl \
-			$(FLOW)/route.odb \
-			-- env CORNER=$$corner $(OPENROAD) flow/eco_parasitics.tcl || exit 1; \
+		$(STAGE) $(2)_parasitics_$$corner $(FLOW)/$(2)_parasitics/$$corner.spef -- flow/eco_parasitics.tcl flow/setup.tcl \
+			$(FLOW)/$(1).odb \
+			-- env CORNER=$$corner ECO_INPUT=$(1) ECO_OUTPUT=$(2) $(OPENROAD) flow/eco_parasitics.tcl || exit 1; \
 	done
-	@$(STAGE) eco $(FLOW)/eco.odb -- flow/eco.tcl constraints/func.sdc constraints/shift.sdc $(OPENROAD_INPUTS) \
-		$(FLOW)/route.odb $(foreach corner,$(ECO_CORNERS),$(ECO_PARASITICS)/$(corner).spef) \
-		-- $(OPENROAD) flow/eco.tcl
+	@$(STAGE) $(2) $(FLOW)/$(2).odb -- flow/eco.tcl constraints/func.sdc constraints/shift.sdc $(OPENROAD_INPUTS) \
+		$(FLOW)/$(1).odb $(foreach corner,$(ECO_CORNERS),$(FLOW)/$(2)_parasitics/$(corner).spef) \
+		-- env ECO_INPUT=$(1) ECO_OUTPUT=$(2) $(OPENROAD) flow/eco.tcl
+endef
+eco: route
+	$(call eco_round,route,eco)
+eco2: eco
+	$(call eco_round,eco,eco2)
 
-final: eco
-	@$(STAGE) final $(FLOW)/final.odb -- flow/final.tcl constraints/func.sdc $(OPENROAD_INPUTS) $(FLOW)/eco.odb \
+final: eco2
+	@$(STAGE) final $(FLOW)/final.odb -- flow/final.tcl constraints/func.sdc $(OPENROAD_INPUTS) $(FLOW)/eco2.odb \
 		-- $(OPENROAD) flow/final.tcl
 
 gds: final

@@ -1,17 +1,26 @@
+# One ECO round: ECO_INPUT names the checkpoint that it starts from, ECO_OUTPUT the one that it
+# writes, with its report, and the parasitics extracted from the input are read from
+# ECO_OUTPUT_parasitics.
 source flow/setup.tcl
-load_checkpoint route
+set eco_input $::env(ECO_INPUT)
+set eco_output $::env(ECO_OUTPUT)
+load_checkpoint $eco_input
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set eco_report [open $flow_dir/eco.rpt w]
+set eco_report [open $flow_dir/$eco_output.rpt w]
 set dbu [$block getDbUnitsPerMicron]
 
 # PARASITICS OF THE ROUTED DATABASE
 # Extracted from route.odb in sessions of their own, with the rules that sign-off uses.
-read_spef -corner ss $flow_dir/eco_parasitics/ss_100C_1v60.spef
-read_spef -corner ff $flow_dir/eco_parasitics/ff_n40C_1v95.spef
-puts $eco_report "routed: setup ss [format %.3f [sta::worst_slack -corner ss -max]] ns, hold ff [format %.3f [sta::worst_slack -corner ff -min]] ns"
+proc read_extracted {} {
+    global flow_dir eco_output
+    read_spef -corner ss $flow_dir/${eco_output}_parasitics/ss_100C_1v60.spef
+    read_spef -corner ff $flow_dir/${eco_output}_parasitics/ff_n40C_1v95.spef
+}
+read_extracted
+puts $eco_report "$eco_input: setup ss [format %.3f [sta::worst_slack -corner ss -max]] ns, hold ff [format %.3f [sta::worst_slack -corner ff -min]] ns"
 
 # PLACEMENT BEFORE THE ECO
 remove_fillers
@@ -24,12 +33,40 @@ global_route -start_incremental
 
 # CLOCK LEAF SLEW
 # A few leaves along the macro edges drive wires round a macro that the tree stage's estimate took
-# for much shorter. Each register clock pin over 0.22 ns of slew at ss on the extracted layout (about
-# 0.13 ns at tt) moves to a copy of its leaf set at the centre of the slow pins. The copy hangs on the
-# leaf's own input where that net drives eight cells or fewer, and behind the leaf otherwise.
+# for much shorter. The register clock pins over 0.2 ns of slew at ss on the extracted layout (about
+# 0.12 ns at tt) are cut into groups by halving along the longer side until each group spans at most
+# 100 um (half perimeter) and has at most 16 pins. Each group moves to a copy of its leaf set at the
+# group's centre. A copy hangs on the leaf's own input while that net drives twelve cells or fewer,
+# and behind the leaf otherwise.
+proc pin_groups {iterms} {
+    set points {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend points [list $x $y $iterm]
+    }
+    set limit [expr {100 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set pending [list $points]
+    set groups {}
+    while {[llength $pending]} {
+        set points [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set xs [lmap point $points {lindex $point 0}]
+        set ys [lmap point $points {lindex $point 1}]
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {[llength $points] <= 1 || ($width + $height <= $limit && [llength $points] <= 16)} {
+            lappend groups [lmap point $points {lindex $point 2}]
+            continue
+        }
+        set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+        set half [expr {[llength $sorted] / 2}]
+        lappend pending [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+    }
+    return $groups
+}
 set slow_pins {}
 foreach pin [sta::all_registers -clock_pins] {
-    if {[get_property $pin slew_max] <= 0.22} continue
+    if {[get_property $pin slew_max] <= 0.2} continue
     set iterm [sta::sta_to_db_pin $pin]
     set driver [[$iterm getNet] getFirstOutput]
     if {$driver ne "NULL" && [regexp {__clkbuf_} [[[$driver getInst] getMaster] getName]]} {
@@ -37,40 +74,93 @@ foreach pin [sta::all_registers -clock_pins] {
     }
 }
 set copies 0
+set behind 0
 dict for {name pins} $slow_pins {
     set leaf [$block findInst $name]
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $pins {
-        lassign [[$iterm getInst] getLocation] load_x load_y
-        incr sum_x $load_x
-        incr sum_y $load_y
-    }
-    set copy [odb::dbInst_create $block [$leaf getMaster] clk_eco_copy_[incr copies]]
-    $copy setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
-    $copy setPlacementStatus PLACED
-    set copy_net [odb::dbNet_create $block [$copy getName]_net]
-    $copy_net setSigType CLOCK
-    set parent [[$leaf findITerm A] getNet]
-    if {[llength [$parent getITerms]] > 8} {
-        set parent [[$leaf findITerm X] getNet]
-    }
-    [$copy findITerm A] connect $parent
-    [$copy findITerm X] connect $copy_net
-    lappend touched_nets $parent $copy_net [[$leaf findITerm X] getNet]
-    foreach iterm $pins {
-        $iterm disconnect
-        $iterm connect $copy_net
+    foreach group [pin_groups $pins] {
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $group {
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            incr sum_x $load_x
+            incr sum_y $load_y
+        }
+        set copy [odb::dbInst_create $block [$leaf getMaster] clk_${eco_output}_copy_[incr copies]]
+        $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $copy setPlacementStatus PLACED
+        set copy_net [odb::dbNet_create $block [$copy getName]_net]
+        $copy_net setSigType CLOCK
+        set parent [[$leaf findITerm A] getNet]
+        if {[llength [$parent getITerms]] > 12} {
+            set parent [[$leaf findITerm X] getNet]
+            incr behind
+        }
+        [$copy findITerm A] connect $parent
+        [$copy findITerm X] connect $copy_net
+        lappend touched_nets $parent $copy_net [[$leaf findITerm X] getNet]
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
     }
 }
-puts $eco_report "clock leaves: [dict size $slow_pins] with register pins over 0.22 ns at ss, $copies copies"
+puts $eco_report "clock leaves: [dict size $slow_pins] with register pins over 0.2 ns at ss, $copies copies, $behind of them behind their leaf"
 
 # FUNCTIONAL REPAIR
 # The margins leave room for the difference between the resizer's estimate and the extracted wires.
-# repair_design warns that the parasitics are extracted (EST-0027) and works all the same.
 set delay_cells [get_lib_cells {*/sky130_fd_sc_hd__clkdlybuf4s* */sky130_fd_sc_hd__dlygate4sd* */sky130_fd_sc_hd__dlymetal6s*}]
 set_dont_use $delay_cells
 repair_design -slew_margin 20 -cap_margin 20
+
+# PARASITICS FOR THE LATER REPAIRS
+# The first repair runs on the extracted values alone, so that a net whose driver it only resizes
+# keeps its extracted wire and is repaired until that meets the limits; the resizer warns that
+# nothing is estimated (EST-0027), and takes each net that it adds for one without wire. For the
+# repairs after it, the placement estimate goes in under the extracted values: the routed nets are
+# then timed as extracted, and each net that the ECO adds gets an estimate from its pins. Without
+# it, an earlier run left a hold cell and a repair buffer driving over 500 um, and the reset tree's
+# new buffers short of their shift bound. A net that the first repair changed takes its extracted
+# wire again, as it was before the change, until the reroute. The estimate waits until the leaf
+# copies are made, because the estimator refuses a database edited outside the resizer after it
+# was made (EST-0104).
+# The estimate is scaled to the extracted layout first: on the nets whose pins span more than 200 um,
+# the median ratio of extracted to estimated wire capacitance (1.4 on an earlier run) multiplies the
+# resistance and capacitance per micron of both wire estimates.
+estimate_parasitics -placement
+set ss_scene [sta::find_scene ss]
+set estimated {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set box [$net getTermBBox]
+    if {[$box dx] + [$box dy] <= 200 * $dbu} continue
+    set sta_net [sta::find_net [$net getName]]
+    if {$sta_net eq "NULL"} continue
+    dict set estimated [$net getName] [$sta_net wire_capacitance $ss_scene max]
+}
+read_extracted
+set ratios {}
+dict for {name estimate} $estimated {
+    set extracted [[sta::find_net $name] wire_capacitance $ss_scene max]
+    if {$estimate > 0 && $extracted > 0} {
+        lappend ratios [expr {$extracted / $estimate}]
+    }
+}
+if {[llength $ratios] < 100} {
+    error "only [llength $ratios] long nets to scale the wire estimate by"
+}
+set wire_scale [lindex [lsort -real $ratios] [expr {[llength $ratios] / 2}]]
+foreach {kind layer} {-signal met2 -clock met3} {
+    # The layer's values per metre, as set_layer_rc left them, in the units of set_wire_rc per micron.
+    lassign [est::dblayer_wire_rc [[ord::get_db_tech] findLayer $layer]] ohms farads
+    set_wire_rc $kind -resistance [expr {$wire_scale * [sta::resistance_sta_ui [expr {$ohms * 1e-6}]]}] \
+        -capacitance [expr {$wire_scale * [sta::capacitance_sta_ui [expr {$farads * 1e-6}]]}]
+}
+estimate_parasitics -placement
+read_extracted
+puts $eco_report "wire estimate scaled by [format %.2f $wire_scale], the median over [llength $ratios] nets longer than 200 um"
+puts $eco_report "with the estimate under the extracted values: setup ss [format %.3f [sta::worst_slack -corner ss -max]] ns, hold ff [format %.3f [sta::worst_slack -corner ff -min]] ns"
+
+# FUNCTIONAL TIMING
 repair_timing -setup -setup_margin 0.05
 unset_dont_use $delay_cells
 unset_case_analysis [get_ports scan_en]
@@ -105,6 +195,12 @@ puts $eco_report "shift after repair: setup ss [format %.3f [sta::worst_slack -c
 # FUNCTIONAL HOLD AFTER THE SHIFT EDITS
 read_constraints constraints/func.sdc
 repair_timing -hold -hold_margin 0.08
+set_dont_use $delay_cells
+repair_design -slew_margin 20 -cap_margin 20
+unset_dont_use $delay_cells
+set slew_pins [sta::max_slew_violation_count]
+set cap_pins [sta::max_capacitance_violation_count]
+puts $eco_report "func after the last slew repair: $slew_pins slew and $cap_pins capacitance violations"
 puts $eco_report "func after the shift edits: setup ss [format %.3f [sta::worst_slack -corner ss -max]] ns, hold ss [format %.3f [sta::worst_slack -corner ss -min]] ns, hold ff [format %.3f [sta::worst_slack -corner ff -min]] ns"
 
 # LEGALIZE THE CHANGES
@@ -146,13 +242,13 @@ foreach net [lsort -unique $touched_nets] {
 puts $eco_report "ECO: wires of $rerouted nets removed"
 global_route -end_incremental
 set_routing_layers -signal met1-met4 -clock met3-met4
-detailed_route -output_drc $flow_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $flow_dir/${eco_output}_drc.rpt -droute_end_iter 64 -verbose 1
 
 # ANTENNAS
 # As in the route stage, the dont_touch nets are released while diodes go in. Unchanged cells are
 # locked again so that only the diodes are legalized.
 for {set round 1} {$round <= 2} {incr round} {
-    set antenna_nets [check_antennas -report_file $flow_dir/eco_antenna_$round.rpt]
+    set antenna_nets [check_antennas -report_file $flow_dir/${eco_output}_antenna_$round.rpt]
     puts $eco_report "antennas before repair round $round: $antenna_nets nets"
     if {!$antenna_nets} break
     set held_nets {}
@@ -181,9 +277,9 @@ for {set round 1} {$round <= 2} {incr round} {
             $inst setPlacementStatus PLACED
         }
     }
-    detailed_route -output_drc $flow_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $flow_dir/${eco_output}_drc.rpt -droute_end_iter 64 -verbose 1
 }
-set antenna_nets [check_antennas -report_file $flow_dir/eco_antenna.rpt]
+set antenna_nets [check_antennas -report_file $flow_dir/${eco_output}_antenna.rpt]
 puts $eco_report "antennas after the ECO: $antenna_nets nets"
 
 # FILL AND SUPPLIES
@@ -192,6 +288,6 @@ filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_h
 connect_supplies
 check_placement -verbose
 close $eco_report
-puts [exec cat $flow_dir/eco.rpt]
+puts [exec cat $flow_dir/$eco_output.rpt]
 
-save_checkpoint eco
+save_checkpoint $eco_output

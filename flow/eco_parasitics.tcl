@@ -1,13 +1,14 @@
 source flow/setup.tcl
 set corner $::env(CORNER)
 set rc [dict get {ss_100C_1v60 max ff_n40C_1v95 min} $corner]
-set parasitics_dir $flow_dir/eco_parasitics
+# The checkpoint ECO_INPUT is extracted for the ECO round that writes ECO_OUTPUT.
+set parasitics_dir $flow_dir/$::env(ECO_OUTPUT)_parasitics
 file mkdir $parasitics_dir
 
 # ROUTED DATABASE
 # Extraction drops the router's patches from the wires, after which the ECO's router stops on
 # them (DRT-1010). So every corner is extracted in a session of its own that writes no database.
-read_db $flow_dir/route.odb
+read_db $flow_dir/$::env(ECO_INPUT).odb
 
 # VIA RESISTANCES
 # The flow's set_layer_rc is saved with the database (via4 is 0.0058 ohm there), so each cut
@@ -32,4 +33,4 @@ if {[llength $cut_layers] != 5} {
 define_process_corner -ext_model_index 0 $rc
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
 write_spef $parasitics_dir/$corner.spef
-puts "$corner: $rc parasitics of route.odb written"
+puts "$corner: $rc parasitics of $::env(ECO_INPUT).odb written"
