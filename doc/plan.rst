@@ -916,15 +916,18 @@ port registers about the mean           within 0.25 ns          -0.22 to +0.21 n
 register clock pin slew                 0.22 ns (0.13 at tt)    0.223 ns
 =====================================  ======================  ==============================
 
-On the routed layout of run 8, sign-off measures ``clk``'s mean arrival at
-5.71 ns at ss, 3.19 ns at tt and 2.11 ns at ff, and the port registers
-within 0.484, 0.271 and 0.170 ns of it (0.5 ns allowed). ``pclk`` arrives at
-5.11 ns at ss, 0.60 ns before ``clk`` rather than with it, because the
+On the routed layout of run 9, sign-off measures ``clk``'s mean arrival at
+5.72 ns at ss, 3.20 ns at tt and 2.11 ns at ff, and the port registers
+within 0.488, 0.274 and 0.172 ns of it (0.5 ns allowed). ``pclk`` arrives at
+5.11 ns at ss, 0.61 ns before ``clk`` rather than with it, because the
 placement estimate that balanced the two understated the routed wire delay of the
-``clk`` tree. Shift hold repair covers the difference. 11 register clock
-pins exceed 150 ps at tt, on leaf copies that the ECO made. The figures per
-clock, mode and corner come from ``flow/clock_report.tcl`` and are given in
-the integration notes.
+``clk`` tree. Shift hold repair covers the difference. The routed leaves
+along the macro edges are longer than the tree stage estimated, so the ECO
+moves every register clock pin over 0.2 ns of slew at ss on the extracted
+layout to a copy of its leaf, one copy for each group of such pins within
+100 um. With that, the worst register clock pin measures 143 ps at tt
+(150 ps allowed). The figures per clock, mode and corner come from
+``flow/clock_report.tcl`` and are given in the integration notes.
 
 In ``shift`` both clock ports carry the scan clock, and ``scan_en`` holds
 every gate open while the chains shift. ``scan_en`` is buffered at placement

@@ -17,6 +17,7 @@ Run  Commit    Stage reached           WNS (ns)               TNS (ns)  Hold (ns
 6    1ace53e   global route            +0.525 (flow)          0         -0.026 (flow)   0         not run  not read    r06_clock_plan_first_rebuild.rst, stopped in routing
 7    c44d6b2   full sign-off, clean    +0.874 (shift -2.222)  0         -0.397 (shift)  0         0        605,497     r07_clean_rebuild.rst, clean checkout
 8    3945178   full sign-off, clean    +0.883 (shift -0.202)  0         -0.038          0         0        608,575     r08_release.rst, release 1.0
+9    575b017   full sign-off           +0.870 (shift +0.904)  0         +0.021          0         0        610,872     r09_two_round_eco.rst, route reused from run 8
 ===  ========  ======================  =====================  ========  ==============  ========  =======  ==========  ================================================
 
 Area is standard-cell area without macros (1,519,579 um2 for the six SRAMs).

@@ -9,34 +9,38 @@ with per-survivor feedback of the fifth tap, and sends 116 six-bit soft bits
 with a timing offset and an SNR code to the channel decoder. It is built for
 sky130hd at 78 MHz on the fab's approved cell list, with six SRAM macros.
 
-**Status: not signed off.** Release 1.0 is commit 3945178. A clean
-`make signoff` of that commit (run 8) ends in `SIGNOFF FAIL` on three
-checks, `slack`, `electrical` and `clocks`, with 26 of 29 judged checks
-passing, DRC and LVS among them, and every own check and the hand-off check
-passing. The failing items stand in `signoff/pending` with their figures and
-causes (see Open items). The RTL is frozen at commit fe64e54.
+**Status: not signed off.** Release 1.0 is commit 3945178 (run 8, a clean
+`make signoff`). The ECO has since been rebuilt in two rounds. Run 9, the
+full `make signoff` of commit 575b017 on run 8's routed layout, passes
+slack, clocks, DRC, LVS and every other judged check but one: `electrical`
+stays open, with 45 pins over the 1.5 ns slew limit and 3 over their
+capacitance limit at ss on nine nets. Sign-off therefore ends in
+`SIGNOFF FAIL`; the open items stand in `signoff/pending` with their figures
+and causes (see Open items). Every own check and the hand-off check pass.
+The RTL is frozen at commit fe64e54.
 
-<img src="runs/r08_release.png" width="240" alt="routed hull_eq: survivor SRAMs at the top, sample SRAMs in the middle, statistics SRAMs at the bottom, logic in the bands between">
+<img src="runs/r09_two_round_eco.png" width="240" alt="routed hull_eq: survivor SRAMs at the top, sample SRAMs in the middle, statistics SRAMs at the bottom, logic in the bands between">
 
 ## Targets and measured results
 
-All figures are from run 8 (`make signoff` on a clean clone of commit
-3945178), sign-off unless the column says otherwise.
+Layout figures are from run 9 (`make signoff` of commit 575b017 in the
+working build, with the stages up to routing reused from run 8's clean
+build), sign-off unless the column says otherwise.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | 12.82 ns, setup slack >= 0 | +0.883 ns (func); shift (50 ns) -0.202 ns at two diode pins on the reset tree, open | sign-off |
-| Hold at ff, 1.95 V, -40 C, 50 ps | >= 0 | -0.038 ns at one scan input (func and shift), open; +0.090 ns at ss, +0.003 ns at tt | sign-off |
-| Port registers about the mean clock arrival | 0.5 ns (func), 1.5 ns (shift), every corner | 0.484 ns func at ss (0.271 tt, 0.170 ff), 1.342 ns shift at ss | sign-off |
-| Register clock-pin slew at tt | <= 150 ps | 305 ps, 11 of 6,338 pins over, open | sign-off |
-| Slew and capacitance limits | met | 53 pins over 1.5 ns at ss and 4 caps over, on two nets, open | sign-off |
+| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | 12.82 ns, setup slack >= 0 | +0.870 ns (func); shift (50 ns) +0.904 ns | sign-off |
+| Hold at ff, 1.95 V, -40 C, 50 ps | >= 0 | +0.021 ns (func and shift); +0.257 ns at ss, +0.067 ns at tt | sign-off |
+| Port registers about the mean clock arrival | 0.5 ns (func), 1.5 ns (shift), every corner | 0.488 ns func at ss (0.274 tt, 0.172 ff), 1.313 ns shift at ss | sign-off |
+| Register clock-pin slew at tt | <= 150 ps | 143 ps, none of 6,338 pins over | sign-off |
+| Slew and capacitance limits | met | 45 pins over 1.5 ns at ss and 3 caps over, on nine nets, open | sign-off |
 | Clock-domain crossings, both modes | every crossing listed and structured | pass, 11 of 11 items | sign-off |
 | Burst interval, sustained | <= 1,600 cycles | 1,353 cycles at BMU_COUNT 4 (1,053 at 8, 902 at 16) | testbench workload |
 | Front-end time | <= 900 cycles | 731 cycles | front-end unit bench, commit ea981cc |
 | Size | about 38,000 cells (estimate); the specification's limit 76,000 | 51,058 standard cells after synthesis (by unit in the specification, *Cells by unit*) | sign-off size, `scripts/size/unit_cells.py` |
-| Outline | 1.5:1, west edge long, die area 4.820 to 4.845 mm² | 1795.8 x 2693.8 um, 4.838 mm², 46.3% utilization, 608,575 um² of cells | sign-off goals |
+| Outline | 1.5:1, west edge long, die area 4.820 to 4.845 mm² | 1795.8 x 2693.8 um, 4.838 mm², 46.3% utilization, 610,872 um² of cells | sign-off goals |
 | Static IR drop, 5 mW per SRAM | <= 3% per rail | 0.044% | sign-off |
-| Power on the workload, tt | reported | 90.5 mW, 53.3 mW of it the six macros (estimate) | sign-off |
+| Power on the workload, tt | reported | 91.0 mW, 53.3 mW of it the six macros (estimate) | sign-off |
 | DRC, LVS and antennas on the GDS | clean | clean | sign-off |
 | Equivalence, RTL and gate-level simulation | pass | pass | sign-off equiv, rtl, gatesim |
 | Removed cells in any netlist, the GDS or a hand-off view | none | none | `scripts/cells/check_cells.py`, hand-off check |
@@ -67,7 +71,9 @@ It runs every flow stage to the GDS, `signoff run` on the result, the own
 checks (cell list, floorplan, scan shift on the final netlist, four-state
 simulation, RTL assertions, clock-tree report per mode and corner) and each
 own check's bad input, and then builds and checks the hand-off views. It
-takes about 80 minutes on 8 threads and fails if any part fails. A release
+takes about 95 minutes on 8 threads (run 8 took 80 with one ECO round; run 9's
+ECO rounds took 17 and 9 minutes, against 13 for run 8's one) and fails if any
+part fails. A release
 run adds `SIGNOFF_FLAGS=--record`, which renews `runs/signoff.csv`.
 
 The hand-off views alone, once the layout exists:
@@ -108,20 +114,19 @@ sky130A PDK with sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
 
 ## Open items
 
-Each item below stands in `signoff/pending` with its figure and cause.
+Each sign-off item below stands in `signoff/pending` with its figure and cause.
 
-- Shift setup at ss misses by 0.202 ns at two antenna diode pins on the
-  `rst_n` tree, which in shift runs straight to every flop under the 10 ns
-  bound. The ECO's antenna repair adds those diodes after its timing repair.
-- Hold at ff misses by 0.038 ns at one scan input,
-  `table_shift[1]` into the SRAM pin register `u_smp1.read_address_n[3]`.
-- 11 register clock pins exceed 150 ps of slew at tt (worst 305 ps), all on
-  the ECO's leaf copies, whose new nets took antenna diodes after the copies
-  were placed.
-- 53 pins exceed 1.5 ns of slew at ss on two nets: a scan input fed through
-  a `clkbuf_1` 1.07 mm away (`wire3640`), and a hold cell (`hold3644`) that
-  drives a scan input beside it and an inverter 500 um away. Neither was
-  buffered by the ECO's repair on extracted parasitics.
+- 45 pins exceed 1.5 ns of slew at ss (4 at tt), and 3 pins their
+  capacitance limit, on nine nets. The worst, 2.475 ns, is behind
+  `hold3922`, a delay cell that the second ECO round's hold repair put on a
+  long wire to `u_sta1.din0[14]`. The other eight nets end between 1.51 and
+  1.69 ns; they are routed far longer than the ECO's estimate
+  (`srv_read_step[7]` at about five times) and its repair left them just over.
+- Port-register skew passes at ss with 12 ps to spare (0.488 ns against
+  0.5 ns), and the register clock-pin slew at tt with 7 ps (143 ps against
+  150 ps), so a change to the tree or the ECO may break either.
+- Run 9 reused run 8's stages up to routing; the two-round ECO has not yet
+  been built from a clean clone.
 - The 128 SRAM address and mask pins cannot meet the kit's 0.04 ns slew
   limit from any cell. With a fixed `clkinv_16` beside each pin they measure
   0.089 to 0.098 ns at ss (up to 0.269 ns in run 4), and each macro's entry
