@@ -65,7 +65,20 @@ The sign-off in ``make signoff`` took 27 min and ended::
 
 ``record`` failed only because ``runs/signoff.csv`` still held run 8's
 figures (setup slack and excepted endpoints differ). A second sign-off of the
-same layout with ``--record`` renewed the file.
+same layout with ``--record`` renewed the file and ended::
+
+    SIGNOFF OPEN hull_eq (not signed off): 28 passed; open: electrical;
+    not applicable: frozen, rebuilt, levels, faults, record
+
+``make signoff`` took 48 min 24 s, with CI running beside it for 19 of them.
+The own checks all passed: the cell list on the synthesized, placed and
+final netlists, the DEF and the GDS; the floorplan check; scan shift of all
+eight chains on the final netlist; the four-state simulation; the ten runs
+with the RTL assertions; the clock report in both modes at all three
+corners; and the hand-off views with their check (views within 0.014 ns of
+the layout at ss and 0.004 ns at ff). Each own check then failed on its bad
+input. ``make`` exited 1 because the sign-off failed, and for no other
+reason.
 
 DRC (0 violations), LVS, antennas, IR drop (0.044%), goals (4.838 mm2) and
 every other judged check passed. Power on the workload at tt is 91.0 mW, 53.3

@@ -15,7 +15,7 @@ full `make signoff` of commit 575b017 on run 8's routed layout, passes
 slack, clocks, DRC, LVS and every other judged check but one: `electrical`
 stays open, with 45 pins over the 1.5 ns slew limit and 3 over their
 capacitance limit at ss on nine nets. Sign-off therefore ends in
-`SIGNOFF FAIL`; the open items stand in `signoff/pending` with their figures
+`SIGNOFF OPEN hull_eq (not signed off)`; the open items stand in `signoff/pending` with their figures
 and causes (see Open items). Every own check and the hand-off check pass.
 The RTL is frozen at commit fe64e54.
 
