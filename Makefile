@@ -12,7 +12,7 @@ OPENROAD := openroad -exit -no_init -no_splash
 KIT := $(PDK_ROOT)/sky130A/libs.ref
 RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
-.PHONY: all flow ci cells synth floorplan macros pins pdn tap scan place picture cts global_route route eco eco2 final gds final-picture \
+.PHONY: all flow ci cells synth floorplan macros pins pdn tap scan place picture cts global_route route eco eco2 eco3 final gds final-picture \
 	check-cells check-cells-bad check-floorplan check-floorplan-bad signoff-ci signoff-early clean-flow
 
 all: flow
@@ -84,7 +84,8 @@ route: global_route
 		-- $(OPENROAD) flow/route.tcl
 
 # Each ECO round extracts the layout that it starts from with the sign-off rules, one corner a
-# session. The first round starts from the routed layout, and the second from the first's.
+# session. The first round starts from the routed layout, and each later one from the one before.
+# The first two repair timing, slew and clock leaves; the third mends only the long wires left.
 ECO_CORNERS := ss_100C_1v60 ff_n40C_1v95
 define eco_round
 	@for corner in $(ECO_CORNERS); do \
@@ -94,15 +95,17 @@ define eco_round
 	done
 	@$(STAGE) $(2) $(FLOW)/$(2).odb -- flow/eco.tcl constraints/func.sdc constraints/shift.sdc $(OPENROAD_INPUTS) \
 		$(FLOW)/$(1).odb $(foreach corner,$(ECO_CORNERS),$(FLOW)/$(2)_parasitics/$(corner).spef) \
-		-- env ECO_INPUT=$(1) ECO_OUTPUT=$(2) $(OPENROAD) flow/eco.tcl
+		-- env ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_MODE=$(3) $(OPENROAD) flow/eco.tcl
 endef
 eco: route
-	$(call eco_round,route,eco)
+	$(call eco_round,route,eco,repair)
 eco2: eco
-	$(call eco_round,eco,eco2)
+	$(call eco_round,eco,eco2,repair)
+eco3: eco2
+	$(call eco_round,eco2,eco3,drive)
 
-final: eco2
-	@$(STAGE) final $(FLOW)/final.odb -- flow/final.tcl constraints/func.sdc $(OPENROAD_INPUTS) $(FLOW)/eco2.odb \
+final: eco3
+	@$(STAGE) final $(FLOW)/final.odb -- flow/final.tcl constraints/func.sdc $(OPENROAD_INPUTS) $(FLOW)/eco3.odb \
 		-- $(OPENROAD) flow/final.tcl
 
 gds: final

@@ -1,9 +1,13 @@
 # One ECO round: ECO_INPUT names the checkpoint that it starts from, ECO_OUTPUT the one that it
 # writes, with its report, and the parasitics extracted from the input are read from
-# ECO_OUTPUT_parasitics.
+# ECO_OUTPUT_parasitics. ECO_MODE chooses the edits: repair or drive.
 source flow/setup.tcl
 set eco_input $::env(ECO_INPUT)
 set eco_output $::env(ECO_OUTPUT)
+set eco_mode $::env(ECO_MODE)
+if {$eco_mode ni {repair drive}} {
+    error "ECO_MODE is $eco_mode, not repair or drive"
+}
 load_checkpoint $eco_input
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -31,177 +35,285 @@ foreach inst [$block getInsts] {
 set touched_nets {}
 global_route -start_incremental
 
-# CLOCK LEAF SLEW
-# A few leaves along the macro edges drive wires round a macro that the tree stage's estimate took
-# for much shorter. The register clock pins over 0.2 ns of slew at ss on the extracted layout (about
-# 0.12 ns at tt) are cut into groups by halving along the longer side until each group spans at most
-# 100 um (half perimeter) and has at most 16 pins. Each group moves to a copy of its leaf set at the
-# group's centre. A copy hangs on the leaf's own input while that net drives twelve cells or fewer,
-# and behind the leaf otherwise.
-proc pin_groups {iterms} {
-    set points {}
-    foreach iterm $iterms {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend points [list $x $y $iterm]
+# The repair rounds (ECO_MODE repair) mend timing, slew and clock leaves; the last round (ECO_MODE
+# drive) mends only the long wires that the earlier rounds left.
+if {$eco_mode eq "repair"} {
+    # CLOCK LEAF SLEW
+    # A few leaves along the macro edges drive wires round a macro that the tree stage's estimate took
+    # for much shorter. The register clock pins over 0.2 ns of slew at ss on the extracted layout (about
+    # 0.12 ns at tt) are cut into groups by halving along the longer side until each group spans at most
+    # 100 um (half perimeter) and has at most 16 pins. Each group moves to a copy of its leaf set at the
+    # group's centre. A copy hangs on the leaf's own input while that net drives twelve cells or fewer,
+    # and behind the leaf otherwise.
+    proc pin_groups {iterms} {
+        set points {}
+        foreach iterm $iterms {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend points [list $x $y $iterm]
+        }
+        set limit [expr {100 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+        set pending [list $points]
+        set groups {}
+        while {[llength $pending]} {
+            set points [lindex $pending 0]
+            set pending [lrange $pending 1 end]
+            set xs [lmap point $points {lindex $point 0}]
+            set ys [lmap point $points {lindex $point 1}]
+            set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+            set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+            if {[llength $points] <= 1 || ($width + $height <= $limit && [llength $points] <= 16)} {
+                lappend groups [lmap point $points {lindex $point 2}]
+                continue
+            }
+            set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+            set half [expr {[llength $sorted] / 2}]
+            lappend pending [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+        }
+        return $groups
     }
-    set limit [expr {100 * [[ord::get_db_block] getDbUnitsPerMicron]}]
-    set pending [list $points]
-    set groups {}
-    while {[llength $pending]} {
-        set points [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        set xs [lmap point $points {lindex $point 0}]
-        set ys [lmap point $points {lindex $point 1}]
-        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-        if {[llength $points] <= 1 || ($width + $height <= $limit && [llength $points] <= 16)} {
-            lappend groups [lmap point $points {lindex $point 2}]
+    set slow_pins {}
+    foreach pin [sta::all_registers -clock_pins] {
+        if {[get_property $pin slew_max] <= 0.2} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver ne "NULL" && [regexp {__clkbuf_} [[[$driver getInst] getMaster] getName]]} {
+            dict lappend slow_pins [[$driver getInst] getName] $iterm
+        }
+    }
+    set copies 0
+    set behind 0
+    dict for {name pins} $slow_pins {
+        set leaf [$block findInst $name]
+        foreach group [pin_groups $pins] {
+            set sum_x 0
+            set sum_y 0
+            foreach iterm $group {
+                lassign [[$iterm getInst] getLocation] load_x load_y
+                incr sum_x $load_x
+                incr sum_y $load_y
+            }
+            set copy [odb::dbInst_create $block [$leaf getMaster] clk_${eco_output}_copy_[incr copies]]
+            $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+            $copy setPlacementStatus PLACED
+            set copy_net [odb::dbNet_create $block [$copy getName]_net]
+            $copy_net setSigType CLOCK
+            set parent [[$leaf findITerm A] getNet]
+            if {[llength [$parent getITerms]] > 12} {
+                set parent [[$leaf findITerm X] getNet]
+                incr behind
+            }
+            [$copy findITerm A] connect $parent
+            [$copy findITerm X] connect $copy_net
+            lappend touched_nets $parent $copy_net [[$leaf findITerm X] getNet]
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+        }
+    }
+    puts $eco_report "clock leaves: [dict size $slow_pins] with register pins over 0.2 ns at ss, $copies copies, $behind of them behind their leaf"
+
+    # FUNCTIONAL REPAIR
+    # The margins leave room for the difference between the resizer's estimate and the extracted wires.
+    set delay_cells [get_lib_cells {*/sky130_fd_sc_hd__clkdlybuf4s* */sky130_fd_sc_hd__dlygate4sd* */sky130_fd_sc_hd__dlymetal6s*}]
+    set_dont_use $delay_cells
+    repair_design -slew_margin 20 -cap_margin 20
+
+    # PARASITICS FOR THE LATER REPAIRS
+    # The first repair runs on the extracted values alone, so that a net whose driver it only resizes
+    # keeps its extracted wire and is repaired until that meets the limits; the resizer warns that
+    # nothing is estimated (EST-0027), and takes each net that it adds for one without wire. For the
+    # repairs after it, the placement estimate goes in under the extracted values: the routed nets are
+    # then timed as extracted, and each net that the ECO adds gets an estimate from its pins. Without
+    # it, an earlier run left a hold cell and a repair buffer driving over 500 um, and the reset tree's
+    # new buffers short of their shift bound. A net that the first repair changed takes its extracted
+    # wire again, as it was before the change, until the reroute. The estimate waits until the leaf
+    # copies are made, because the estimator refuses a database edited outside the resizer after it
+    # was made (EST-0104).
+    # The estimate is scaled to the extracted layout first: on the nets whose pins span more than 200 um,
+    # the median ratio of extracted to estimated wire capacitance (1.4 on an earlier run) multiplies the
+    # resistance and capacitance per micron of both wire estimates.
+    estimate_parasitics -placement
+    set ss_scene [sta::find_scene ss]
+    set estimated {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        set box [$net getTermBBox]
+        if {[$box dx] + [$box dy] <= 200 * $dbu} continue
+        set sta_net [sta::find_net [$net getName]]
+        if {$sta_net eq "NULL"} continue
+        dict set estimated [$net getName] [$sta_net wire_capacitance $ss_scene max]
+    }
+    read_extracted
+    set ratios {}
+    dict for {name estimate} $estimated {
+        set extracted [[sta::find_net $name] wire_capacitance $ss_scene max]
+        if {$estimate > 0 && $extracted > 0} {
+            lappend ratios [expr {$extracted / $estimate}]
+        }
+    }
+    if {[llength $ratios] < 100} {
+        error "only [llength $ratios] long nets to scale the wire estimate by"
+    }
+    set wire_scale [lindex [lsort -real $ratios] [expr {[llength $ratios] / 2}]]
+    foreach {kind layer} {-signal met2 -clock met3} {
+        # The layer's values per metre, as set_layer_rc left them, in the units of set_wire_rc per micron.
+        lassign [est::dblayer_wire_rc [[ord::get_db_tech] findLayer $layer]] ohms farads
+        set_wire_rc $kind -resistance [expr {$wire_scale * [sta::resistance_sta_ui [expr {$ohms * 1e-6}]]}] \
+            -capacitance [expr {$wire_scale * [sta::capacitance_sta_ui [expr {$farads * 1e-6}]]}]
+    }
+    estimate_parasitics -placement
+    read_extracted
+    puts $eco_report "wire estimate scaled by [format %.2f $wire_scale], the median over [llength $ratios] nets longer than 200 um"
+    puts $eco_report "with the estimate under the extracted values: setup ss [format %.3f [sta::worst_slack -corner ss -max]] ns, hold ff [format %.3f [sta::worst_slack -corner ff -min]] ns"
+
+    # FUNCTIONAL TIMING
+    repair_timing -setup -setup_margin 0.05
+    unset_dont_use $delay_cells
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin 0.03
+    puts $eco_report "func with scan_en free, after repair: setup ss [format %.3f [sta::worst_slack -corner ss -max]] ns, hold ff [format %.3f [sta::worst_slack -corner ff -min]] ns"
+
+    # SHIFT REPAIR
+    # The shift constraints are read over the functional ones, and scan_en is left free, so that the
+    # enable tree is repaired and shift hold is timed as sign-off times it. The functional bounds between
+    # the two clocks are reset first, because the shift constraints time the clocks as one and a read
+    # adds to what is there. The resets reach every flop straight from their ports in shift, through a
+    # long tree that the diodes of the antenna repair slow further, so setup is repaired with a margin.
+    unset_path_exceptions -from [get_clocks clk] -to [get_clocks pclk]
+    unset_path_exceptions -from [get_clocks pclk] -to [get_clocks clk]
+    read_constraints constraints/shift.sdc
+    unset_case_analysis [get_ports scan_en]
+    set_dont_use $delay_cells
+    repair_design -slew_margin 20 -cap_margin 20
+    repair_timing -setup -setup_margin 1.2
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin 0.05
+
+    # SLEW AFTER HOLD REPAIR
+    # Hold repair can leave a weak delay cell driving a long extracted wire, so slew and capacitance
+    # are repaired once more on the extracted layout, and hold again after that.
+    set_dont_use $delay_cells
+    repair_design -slew_margin 20 -cap_margin 20
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin 0.05
+    puts $eco_report "shift after repair: setup ss [format %.3f [sta::worst_slack -corner ss -max]] ns, hold ss [format %.3f [sta::worst_slack -corner ss -min]] ns, hold ff [format %.3f [sta::worst_slack -corner ff -min]] ns"
+
+    # FUNCTIONAL HOLD AFTER THE SHIFT EDITS
+    read_constraints constraints/func.sdc
+    repair_timing -hold -hold_margin 0.08
+    set_dont_use $delay_cells
+    repair_design -slew_margin 20 -cap_margin 20
+    unset_dont_use $delay_cells
+    set slew_pins [sta::max_slew_violation_count]
+    set cap_pins [sta::max_capacitance_violation_count]
+    puts $eco_report "func after the last slew repair: $slew_pins slew and $cap_pins capacitance violations"
+    puts $eco_report "func after the shift edits: setup ss [format %.3f [sta::worst_slack -corner ss -max]] ns, hold ss [format %.3f [sta::worst_slack -corner ss -min]] ns, hold ff [format %.3f [sta::worst_slack -corner ff -min]] ns"
+} else {
+    # LONG WIRES ON THE EXTRACTED LAYOUT
+    # Met1 to met4, the only routing layers, do not cross an SRAM, so a net with pins on both sides
+    # of one is routed round it, at several times its half perimeter. The resizer's estimates take
+    # the straight line, so its slew repair leaves such nets, and a cell that a repair adds can end
+    # on the far side of a macro from its load (a hold cell, in one run). This round follows the
+    # repairs of the earlier rounds and mends the nets that its own extraction shows over 80% of the
+    # SDC's slew limit at a pin, or over a capacitance limit: a buf_8 next to the driver takes the
+    # loads that lie more than 100 um from the driver (all of them if none does) on the extracted
+    # net, and the driver keeps the near loads on a new net. The edit drops the net's parasitics, so
+    # its extracted wire capacitance is set on it as a load for the timing that follows in this
+    # session.
+    set handle [open constraints/func.sdc]
+    if {![regexp {set_max_transition\s+([0-9.]+)\s+\[current_design\]} [read $handle] -> sdc_slew_limit]} {
+        error "constraints/func.sdc sets no max transition on the design"
+    }
+    close $handle
+    set_max_transition [expr {0.8 * $sdc_slew_limit}] [current_design]
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set violations [sta::redirect_string_end]
+    set_max_transition $sdc_slew_limit [current_design]
+    set long_nets {}
+    set skipped {}
+    foreach line [split $violations \n] {
+        if {![string match *VIOLATED* $line]} continue
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} [string trim $line] -> pin_name]} {
+            error "unparsed line of the slew and capacitance report: $line"
+        }
+        if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name]} {
+            dict set skipped $pin_name "a port"
             continue
         }
-        set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
-        set half [expr {[llength $sorted] / 2}]
-        lappend pending [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        if {$inst eq "NULL"} {
+            error "no instance $inst_name in the database"
+        }
+        if {[[$inst getMaster] isBlock]} continue
+        set net [[$inst findITerm $term_name] getNet]
+        set driver [$net getFirstOutput]
+        if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || $driver eq "NULL" || [[$driver getInst] isDoNotTouch]} {
+            dict set skipped [$net getName] "a clock, held or port-driven net"
+            continue
+        }
+        dict set long_nets [$net getName] $net
     }
-    return $groups
-}
-set slow_pins {}
-foreach pin [sta::all_registers -clock_pins] {
-    if {[get_property $pin slew_max] <= 0.2} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver ne "NULL" && [regexp {__clkbuf_} [[[$driver getInst] getMaster] getName]]} {
-        dict lappend slow_pins [[$driver getInst] getName] $iterm
-    }
-}
-set copies 0
-set behind 0
-dict for {name pins} $slow_pins {
-    set leaf [$block findInst $name]
-    foreach group [pin_groups $pins] {
-        set sum_x 0
-        set sum_y 0
-        foreach iterm $group {
+    set ss_scene [sta::find_scene ss]
+    set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+    set drives 0
+    dict for {name net} $long_nets {
+        set wire_cap [[sta::find_net $name] wire_capacitance $ss_scene max]
+        set driver [$net getFirstOutput]
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        set near {}
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $driver} continue
             lassign [[$iterm getInst] getLocation] load_x load_y
-            incr sum_x $load_x
-            incr sum_y $load_y
+            if {abs($load_x - $driver_x) + abs($load_y - $driver_y) <= 100 * $dbu} {
+                lappend near $iterm
+            } else {
+                lappend far $iterm
+            }
         }
-        set copy [odb::dbInst_create $block [$leaf getMaster] clk_${eco_output}_copy_[incr copies]]
-        $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-        $copy setPlacementStatus PLACED
-        set copy_net [odb::dbNet_create $block [$copy getName]_net]
-        $copy_net setSigType CLOCK
-        set parent [[$leaf findITerm A] getNet]
-        if {[llength [$parent getITerms]] > 12} {
-            set parent [[$leaf findITerm X] getNet]
-            incr behind
+        if {![llength $far]} {
+            set far $near
+            set near {}
         }
-        [$copy findITerm A] connect $parent
-        [$copy findITerm X] connect $copy_net
-        lappend touched_nets $parent $copy_net [[$leaf findITerm X] getNet]
-        foreach iterm $group {
+        set buffer [odb::dbInst_create $block $buffer_master drive_${eco_output}_[incr drives]]
+        $buffer setLocation $driver_x $driver_y
+        $buffer setPlacementStatus PLACED
+        set near_net [odb::dbNet_create $block [$buffer getName]_in]
+        $driver disconnect
+        $driver connect $near_net
+        foreach iterm $near {
             $iterm disconnect
-            $iterm connect $copy_net
+            $iterm connect $near_net
         }
+        [$buffer findITerm A] connect $near_net
+        [$buffer findITerm X] connect $net
+        set_load $wire_cap [sta::find_net $name]
+        puts $eco_report "long wire: $name, [format %.1f [expr {$wire_cap * 1e15}]] fF of wire, [llength $far] loads on [$buffer getName], [llength $near] near the driver"
     }
-}
-puts $eco_report "clock leaves: [dict size $slow_pins] with register pins over 0.2 ns at ss, $copies copies, $behind of them behind their leaf"
-
-# FUNCTIONAL REPAIR
-# The margins leave room for the difference between the resizer's estimate and the extracted wires.
-set delay_cells [get_lib_cells {*/sky130_fd_sc_hd__clkdlybuf4s* */sky130_fd_sc_hd__dlygate4sd* */sky130_fd_sc_hd__dlymetal6s*}]
-set_dont_use $delay_cells
-repair_design -slew_margin 20 -cap_margin 20
-
-# PARASITICS FOR THE LATER REPAIRS
-# The first repair runs on the extracted values alone, so that a net whose driver it only resizes
-# keeps its extracted wire and is repaired until that meets the limits; the resizer warns that
-# nothing is estimated (EST-0027), and takes each net that it adds for one without wire. For the
-# repairs after it, the placement estimate goes in under the extracted values: the routed nets are
-# then timed as extracted, and each net that the ECO adds gets an estimate from its pins. Without
-# it, an earlier run left a hold cell and a repair buffer driving over 500 um, and the reset tree's
-# new buffers short of their shift bound. A net that the first repair changed takes its extracted
-# wire again, as it was before the change, until the reroute. The estimate waits until the leaf
-# copies are made, because the estimator refuses a database edited outside the resizer after it
-# was made (EST-0104).
-# The estimate is scaled to the extracted layout first: on the nets whose pins span more than 200 um,
-# the median ratio of extracted to estimated wire capacitance (1.4 on an earlier run) multiplies the
-# resistance and capacitance per micron of both wire estimates.
-estimate_parasitics -placement
-set ss_scene [sta::find_scene ss]
-set estimated {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-    set box [$net getTermBBox]
-    if {[$box dx] + [$box dy] <= 200 * $dbu} continue
-    set sta_net [sta::find_net [$net getName]]
-    if {$sta_net eq "NULL"} continue
-    dict set estimated [$net getName] [$sta_net wire_capacitance $ss_scene max]
-}
-read_extracted
-set ratios {}
-dict for {name estimate} $estimated {
-    set extracted [[sta::find_net $name] wire_capacitance $ss_scene max]
-    if {$estimate > 0 && $extracted > 0} {
-        lappend ratios [expr {$extracted / $estimate}]
+    dict for {name reason} $skipped {
+        puts $eco_report "over 80% of the slew limit, not mended: $name, $reason"
     }
+    set slew_pins [sta::max_slew_violation_count]
+    set cap_pins [sta::max_capacitance_violation_count]
+    puts $eco_report "after the long-wire buffers: $slew_pins slew and $cap_pins capacitance violations"
+
+    # HOLD AFTER THE BUFFERS
+    # A driver that keeps only its near loads is faster than before, so hold is repaired in both
+    # modes, as in the repair rounds.
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin 0.08
+    puts $eco_report "func with scan_en free, after the buffers: setup ss [format %.3f [sta::worst_slack -corner ss -max]] ns, hold ss [format %.3f [sta::worst_slack -corner ss -min]] ns, hold ff [format %.3f [sta::worst_slack -corner ff -min]] ns"
+    unset_path_exceptions -from [get_clocks clk] -to [get_clocks pclk]
+    unset_path_exceptions -from [get_clocks pclk] -to [get_clocks clk]
+    read_constraints constraints/shift.sdc
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin 0.05
+    puts $eco_report "shift after the buffers: setup ss [format %.3f [sta::worst_slack -corner ss -max]] ns, hold ss [format %.3f [sta::worst_slack -corner ss -min]] ns, hold ff [format %.3f [sta::worst_slack -corner ff -min]] ns"
+    read_constraints constraints/func.sdc
+    puts $eco_report "func at the end: setup ss [format %.3f [sta::worst_slack -corner ss -max]] ns, hold ff [format %.3f [sta::worst_slack -corner ff -min]] ns"
 }
-if {[llength $ratios] < 100} {
-    error "only [llength $ratios] long nets to scale the wire estimate by"
-}
-set wire_scale [lindex [lsort -real $ratios] [expr {[llength $ratios] / 2}]]
-foreach {kind layer} {-signal met2 -clock met3} {
-    # The layer's values per metre, as set_layer_rc left them, in the units of set_wire_rc per micron.
-    lassign [est::dblayer_wire_rc [[ord::get_db_tech] findLayer $layer]] ohms farads
-    set_wire_rc $kind -resistance [expr {$wire_scale * [sta::resistance_sta_ui [expr {$ohms * 1e-6}]]}] \
-        -capacitance [expr {$wire_scale * [sta::capacitance_sta_ui [expr {$farads * 1e-6}]]}]
-}
-estimate_parasitics -placement
-read_extracted
-puts $eco_report "wire estimate scaled by [format %.2f $wire_scale], the median over [llength $ratios] nets longer than 200 um"
-puts $eco_report "with the estimate under the extracted values: setup ss [format %.3f [sta::worst_slack -corner ss -max]] ns, hold ff [format %.3f [sta::worst_slack -corner ff -min]] ns"
-
-# FUNCTIONAL TIMING
-repair_timing -setup -setup_margin 0.05
-unset_dont_use $delay_cells
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0.03
-puts $eco_report "func after repair: setup ss [format %.3f [sta::worst_slack -corner ss -max]] ns, hold ff [format %.3f [sta::worst_slack -corner ff -min]] ns"
-
-# SHIFT REPAIR
-# The shift constraints are read over the functional ones, and scan_en is left free, so that the
-# enable tree is repaired and shift hold is timed as sign-off times it. The functional bounds between
-# the two clocks are reset first, because the shift constraints time the clocks as one and a read
-# adds to what is there. The resets reach every flop straight from their ports in shift, through a
-# long tree that the diodes of the antenna repair slow further, so setup is repaired with a margin.
-unset_path_exceptions -from [get_clocks clk] -to [get_clocks pclk]
-unset_path_exceptions -from [get_clocks pclk] -to [get_clocks clk]
-read_constraints constraints/shift.sdc
-unset_case_analysis [get_ports scan_en]
-set_dont_use $delay_cells
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 1.2
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 0.05
-
-# SLEW AFTER HOLD REPAIR
-# Hold repair can leave a weak delay cell driving a long extracted wire, so slew and capacitance
-# are repaired once more on the extracted layout, and hold again after that.
-set_dont_use $delay_cells
-repair_design -slew_margin 20 -cap_margin 20
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 0.05
-puts $eco_report "shift after repair: setup ss [format %.3f [sta::worst_slack -corner ss -max]] ns, hold ss [format %.3f [sta::worst_slack -corner ss -min]] ns, hold ff [format %.3f [sta::worst_slack -corner ff -min]] ns"
-
-# FUNCTIONAL HOLD AFTER THE SHIFT EDITS
-read_constraints constraints/func.sdc
-repair_timing -hold -hold_margin 0.08
-set_dont_use $delay_cells
-repair_design -slew_margin 20 -cap_margin 20
-unset_dont_use $delay_cells
-set slew_pins [sta::max_slew_violation_count]
-set cap_pins [sta::max_capacitance_violation_count]
-puts $eco_report "func after the last slew repair: $slew_pins slew and $cap_pins capacitance violations"
-puts $eco_report "func after the shift edits: setup ss [format %.3f [sta::worst_slack -corner ss -max]] ns, hold ss [format %.3f [sta::worst_slack -corner ss -min]] ns, hold ff [format %.3f [sta::worst_slack -corner ff -min]] ns"
 
 # LEGALIZE THE CHANGES
 # Unchanged cells are locked, so that detailed placement moves only what the ECO added, resized or moved.
