@@ -16,6 +16,21 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set eco_report [open $flow_dir/$eco_output.rpt w]
 set dbu [$block getDbUnitsPerMicron]
 
+# SLACK FIGURES AND SHIFT CONSTRAINTS
+proc slack_line {label} {
+    return "$label: setup ss [format %.3f [sta::worst_slack -corner ss -max]] ns, hold ss [format %.3f [sta::worst_slack -corner ss -min]] ns, hold ff [format %.3f [sta::worst_slack -corner ff -min]] ns"
+}
+# The shift constraints are read over the functional ones, and scan_en is left free, so that the
+# enable tree is repaired and shift hold is timed as sign-off times it. The functional bounds between
+# the two clocks are reset first, because the shift constraints time the clocks as one and a read
+# adds to what is there.
+proc read_shift_constraints {} {
+    unset_path_exceptions -from [get_clocks clk] -to [get_clocks pclk]
+    unset_path_exceptions -from [get_clocks pclk] -to [get_clocks clk]
+    read_constraints constraints/shift.sdc
+    unset_case_analysis [get_ports scan_en]
+}
+
 # PARASITICS OF THE ROUTED DATABASE
 # Extracted from route.odb in sessions of their own, with the rules that sign-off uses.
 proc read_extracted {} {
@@ -24,7 +39,7 @@ proc read_extracted {} {
     read_spef -corner ff $flow_dir/${eco_output}_parasitics/ff_n40C_1v95.spef
 }
 read_extracted
-puts $eco_report "$eco_input: setup ss [format %.3f [sta::worst_slack -corner ss -max]] ns, hold ff [format %.3f [sta::worst_slack -corner ff -min]] ns"
+puts $eco_report [slack_line "$eco_input"]
 
 # PLACEMENT BEFORE THE ECO
 remove_fillers
@@ -165,25 +180,19 @@ if {$eco_mode eq "repair"} {
     estimate_parasitics -placement
     read_extracted
     puts $eco_report "wire estimate scaled by [format %.2f $wire_scale], the median over [llength $ratios] nets longer than 200 um"
-    puts $eco_report "with the estimate under the extracted values: setup ss [format %.3f [sta::worst_slack -corner ss -max]] ns, hold ff [format %.3f [sta::worst_slack -corner ff -min]] ns"
+    puts $eco_report [slack_line "with the estimate under the extracted values"]
 
     # FUNCTIONAL TIMING
     repair_timing -setup -setup_margin 0.05
     unset_dont_use $delay_cells
     unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin 0.03
-    puts $eco_report "func with scan_en free, after repair: setup ss [format %.3f [sta::worst_slack -corner ss -max]] ns, hold ff [format %.3f [sta::worst_slack -corner ff -min]] ns"
+    puts $eco_report [slack_line "func with scan_en free, after repair"]
 
     # SHIFT REPAIR
-    # The shift constraints are read over the functional ones, and scan_en is left free, so that the
-    # enable tree is repaired and shift hold is timed as sign-off times it. The functional bounds between
-    # the two clocks are reset first, because the shift constraints time the clocks as one and a read
-    # adds to what is there. The resets reach every flop straight from their ports in shift, through a
-    # long tree that the diodes of the antenna repair slow further, so setup is repaired with a margin.
-    unset_path_exceptions -from [get_clocks clk] -to [get_clocks pclk]
-    unset_path_exceptions -from [get_clocks pclk] -to [get_clocks clk]
-    read_constraints constraints/shift.sdc
-    unset_case_analysis [get_ports scan_en]
+    # The resets reach every flop straight from their ports in shift, through a long tree that the
+    # diodes of the antenna repair slow further, so setup is repaired with a margin.
+    read_shift_constraints
     set_dont_use $delay_cells
     repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup -setup_margin 1.2
@@ -197,7 +206,7 @@ if {$eco_mode eq "repair"} {
     repair_design -slew_margin 20 -cap_margin 20
     unset_dont_use $delay_cells
     repair_timing -hold -hold_margin 0.05
-    puts $eco_report "shift after repair: setup ss [format %.3f [sta::worst_slack -corner ss -max]] ns, hold ss [format %.3f [sta::worst_slack -corner ss -min]] ns, hold ff [format %.3f [sta::worst_slack -corner ff -min]] ns"
+    puts $eco_report [slack_line "shift after repair"]
 
     # FUNCTIONAL HOLD AFTER THE SHIFT EDITS
     read_constraints constraints/func.sdc
@@ -208,7 +217,7 @@ if {$eco_mode eq "repair"} {
     set slew_pins [sta::max_slew_violation_count]
     set cap_pins [sta::max_capacitance_violation_count]
     puts $eco_report "func after the last slew repair: $slew_pins slew and $cap_pins capacitance violations"
-    puts $eco_report "func after the shift edits: setup ss [format %.3f [sta::worst_slack -corner ss -max]] ns, hold ss [format %.3f [sta::worst_slack -corner ss -min]] ns, hold ff [format %.3f [sta::worst_slack -corner ff -min]] ns"
+    puts $eco_report [slack_line "func after the shift edits"]
 } else {
     # LONG WIRES ON THE EXTRACTED LAYOUT
     # Met1 to met4, the only routing layers, do not cross an SRAM, so a net with pins on both sides
@@ -304,15 +313,12 @@ if {$eco_mode eq "repair"} {
     # modes, as in the repair rounds.
     unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin 0.08
-    puts $eco_report "func with scan_en free, after the buffers: setup ss [format %.3f [sta::worst_slack -corner ss -max]] ns, hold ss [format %.3f [sta::worst_slack -corner ss -min]] ns, hold ff [format %.3f [sta::worst_slack -corner ff -min]] ns"
-    unset_path_exceptions -from [get_clocks clk] -to [get_clocks pclk]
-    unset_path_exceptions -from [get_clocks pclk] -to [get_clocks clk]
-    read_constraints constraints/shift.sdc
-    unset_case_analysis [get_ports scan_en]
+    puts $eco_report [slack_line "func with scan_en free, after the buffers"]
+    read_shift_constraints
     repair_timing -hold -hold_margin 0.05
-    puts $eco_report "shift after the buffers: setup ss [format %.3f [sta::worst_slack -corner ss -max]] ns, hold ss [format %.3f [sta::worst_slack -corner ss -min]] ns, hold ff [format %.3f [sta::worst_slack -corner ff -min]] ns"
+    puts $eco_report [slack_line "shift after the buffers"]
     read_constraints constraints/func.sdc
-    puts $eco_report "func at the end: setup ss [format %.3f [sta::worst_slack -corner ss -max]] ns, hold ff [format %.3f [sta::worst_slack -corner ff -min]] ns"
+    puts $eco_report [slack_line "func at the end"]
 }
 
 # LEGALIZE THE CHANGES
