@@ -13,8 +13,8 @@ flow run that covers it.
 The results are those of the ten testbench runs at commit 38f6212, made with
 ``signoff run --only design,bench`` (14 of 14 design items and 14 of 14 bench
 items passed). A row stays "not run yet" until its covering run has been
-made. The flow results are those of run 8, a clean ``make signoff`` of
-commit 3945178 (see the runs table).
+made. The flow results are those of run 10, a clean ``make signoff`` of
+commit 9ac135e that ends in SIGNOFF PASS (see the runs table).
 
 .. list-table::
    :header-rows: 1
@@ -113,7 +113,7 @@ commit 3945178 (see the runs table).
      - floorplan check in CI, and zero global-route overflow at the macro
        edges
      - passes: the floorplan check passes on the placed design in CI and on
-       the routed layout, and global routing ends with zero overflow (run 8).
+       the routed layout, and global routing ends with zero overflow (run 10).
        The strip east of the macro rows is about 191 um.
    * - B2
      - The outline rested on one reading of 45%. Read as density in the area
@@ -135,8 +135,8 @@ commit 3945178 (see the runs table).
        two-entry skid buffer, and APB uses one wait state.
      - backpressure run with a random ``sb_ready``, and placed timing of that
        path
-     - passes: backpressure run, and the ``sb_ready`` path has +1.54 ns of
-       slack at ss on the routed layout (run 7)
+     - passes: backpressure run, and the ``sb_ready`` path has +1.451 ns of
+       slack at ss on the routed layout with sign-off's parasitics (run 10)
    * - B4
      - The SDC cannot relax the macros' 0.04 ns slew limit on the 128 address
        and write-mask pins, since the timer keeps the tighter limit.
@@ -147,7 +147,7 @@ commit 3945178 (see the runs table).
      - electrical check at ss on the routed design
      - the routed runs show the limit cannot be met. With every inverter a
        fixed clkinv_16 and no cell allowed between inverter and pin, all 128
-       pins are listed with the slews of run 8, and the floorplan check
+       pins are listed with the slews of run 10, and the floorplan check
        holds every inverter at its pin
    * - B5
      - Tap and fill cells have no Liberty view. A list derived from Liberty
@@ -159,7 +159,7 @@ commit 3945178 (see the runs table).
      - cell-list check, seen to fail once on a bad input, and DRC after fill
      - passes: the check fails on its bad input (a netlist with a2bb2o_1) in
        every CI run, passes on the synthesized, placed and final netlists and
-       the GDS, and the kit's DRC finds nothing after fill (runs 3 and 4)
+       the GDS, and the kit's DRC finds nothing after fill (runs 3, 4 and 10)
    * - R1
      - Three descriptors are not enough when the decoder stalls. Bursts then
        wait in the output buffer, both survivor halves, both sample halves and
@@ -210,4 +210,4 @@ commit 3945178 (see the runs table).
        simulation cannot show metastability. The reset runs sweep each reset
        over every cycle of a transfer.
      - passes: reset sweep, and sign-off's crossing check on the final
-       netlist in both modes (11 of 11 items, run 8)
+       netlist in both modes (11 of 11 items, run 10)

@@ -30,7 +30,7 @@ specification, section *Clocking*. ``pclk`` is delayed inside the block to
 arrive with ``clk``, because in shift mode both ports carry the one scan
 clock.
 
-The figures below are from run 9, by ``flow/clock_report.tcl`` on the final
+The figures below are from run 10, by ``flow/clock_report.tcl`` on the final
 layout with extracted parasitics, one corner a session. An arrival is midway
 between a register's early and late latency, as the port budgets count it.
 The two modes share one clock network and give the same figures. The means
@@ -39,17 +39,17 @@ equal sign-off's.
 =======  ==============  =========  =========  =========  ==========  =========
 Clock    Corner          Earliest   Mean       Latest     Whole tree  Registers
 =======  ==============  =========  =========  =========  ==========  =========
-clk      ss_100C_1v60    5.121 ns   5.725 ns   7.038 ns   1.917 ns    5,972
-clk      tt_025C_1v80    2.866 ns   3.197 ns   3.941 ns   1.075 ns    5,972
-clk      ff_n40C_1v95    1.890 ns   2.113 ns   2.584 ns   0.694 ns    5,972
+clk      ss_100C_1v60    5.132 ns   5.737 ns   7.056 ns   1.925 ns    5,972
+clk      tt_025C_1v80    2.870 ns   3.203 ns   3.950 ns   1.080 ns    5,972
+clk      ff_n40C_1v95    1.893 ns   2.116 ns   2.590 ns   0.697 ns    5,972
 pclk     ss_100C_1v60    5.050 ns   5.114 ns   5.136 ns   0.087 ns    366
 pclk     tt_025C_1v80    2.821 ns   2.858 ns   2.870 ns   0.049 ns    366
 pclk     ff_n40C_1v95    1.904 ns   1.928 ns   1.936 ns   0.032 ns    366
 =======  ==============  =========  =========  =========  ==========  =========
 
 The latest ``clk`` registers are the write-data registers of ``u_sta0``. The
-port registers lie within 0.488 ns of the mean at ss, 0.274 ns at tt and
-0.172 ns at ff (sign-off). The slowest register clock pin sees 227 ps of
+port registers lie within 0.491 ns of the mean at ss, 0.275 ns at tt and
+0.174 ns at ff (sign-off). The slowest register clock pin sees 227 ps of
 slew at ss, 143 ps at tt and 107 ps at ff, within the specification's
 150 ps at tt by 7 ps.
 
@@ -124,7 +124,7 @@ own drop adds to it. The power pins are VPWR and VGND, on met5 straps
 (98 pin shapes each). On the sustained workload the routed block draws
 91.0 mW at tt, of which sign-off books 53.3 mW to the six macros (it adds the
 specification's 5 mW estimate per macro), and the static drop is 0.044%
-(sign-off, run 9).
+(sign-off, run 10).
 
 Signals route on met1 to met4, and the power grid uses met4 and met5
 straps. The top may route on met5 over the block between the block's supply
@@ -192,11 +192,11 @@ the LEF, a Liberty or SPEF file, an SDC or the GDS. ``make
 check-handoff-bad`` plants a missing pin, shifted setup and hold values and
 removed cells, and the check must fail on each.
 
-In run 9 the check passed on every view. The abstract holds the 237 pins in
+In run 10 the check passed on every view. The abstract holds the 237 pins in
 the pin order (134 west, 103 north), each Liberty view has 111 setup and 110
 clock-to-output arcs, and at 878 port edges the views differ from the layout
 by at most 0.014 ns at ss and 0.004 ns at ff. The views give the ``clk`` pin
-a latency of 6.989 ns at ss, 3.913 ns at tt and 2.565 ns at ff, as
+a latency of 7.008 ns at ss, 3.922 ns at tt and 2.570 ns at ff, as
 ``write_timing_model`` computes it.
 
 The delivered SDC gives each port delay as its budget plus or minus the mean

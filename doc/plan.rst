@@ -916,10 +916,10 @@ port registers about the mean           within 0.25 ns          -0.22 to +0.21 n
 register clock pin slew                 0.22 ns (0.13 at tt)    0.223 ns
 =====================================  ======================  ==============================
 
-On the routed layout of run 9, sign-off measures ``clk``'s mean arrival at
-5.72 ns at ss, 3.20 ns at tt and 2.11 ns at ff, and the port registers
-within 0.488, 0.274 and 0.172 ns of it (0.5 ns allowed). ``pclk`` arrives at
-5.11 ns at ss, 0.61 ns before ``clk`` rather than with it, because the
+On the routed layout of run 10, sign-off measures ``clk``'s mean arrival at
+5.74 ns at ss, 3.20 ns at tt and 2.12 ns at ff, and the port registers
+within 0.491, 0.275 and 0.174 ns of it (0.5 ns allowed). ``pclk`` arrives at
+5.11 ns at ss, 0.62 ns before ``clk`` rather than with it, because the
 placement estimate that balanced the two understated the routed wire delay of the
 ``clk`` tree. Shift hold repair covers the difference. The routed leaves
 along the macro edges are longer than the tree stage estimated, so the ECO

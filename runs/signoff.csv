@@ -7,16 +7,16 @@ hull_eq,bench_held_writes,16
 hull_eq,bench_reset_to_ready_cycles,272
 hull_eq,bench_stall_cycles,5000
 hull_eq,bench_stall_live_bursts,4
-hull_eq,cell_area_um2,610872
+hull_eq,cell_area_um2,611225
 hull_eq,core_area_um2,4.71342e+06
 hull_eq,die_area_um2,4.83756e+06
 hull_eq,excepted_endpoints,1860
 hull_eq,exceptions,11
-hull_eq,hold_slack_ns,0.021492
+hull_eq,hold_slack_ns,0.079709
 hull_eq,max_delays_ns,10
 hull_eq,period_ns,12.82
-hull_eq,power_mw,90.997
-hull_eq,setup_slack_ns,0.870255
+hull_eq,power_mw,90.9949
+hull_eq,setup_slack_ns,0.865034
 hull_eq,synth_cells,51058
 hull_eq,timed_endpoints,33807
-hull_eq,wire_length_um,3.04115e+06
+hull_eq,wire_length_um,3.03379e+06
