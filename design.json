@@ -69,7 +69,8 @@
       "+test=framing +seed=7",
       "+test=config +seed=8",
       "+test=cases +seed=9",
-      "+test=registers +seed=10"
+      "+test=registers +seed=10",
+      "+test=window +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

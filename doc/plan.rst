@@ -128,12 +128,16 @@ shift. The energies and every later step use the saturated taps. The lag power p
 both antennas, and the window energy E[w] = p[w] + ... + p[w + 4] for
 w = 0 to 8 (27 bits).
 
-The window is the latest one whose energy lies within 1/8 of the largest::
+Windows whose energy lies within 1/8 of the largest form runs of neighbouring
+windows, and the window is the last one of the longest run::
 
     threshold = Emax - (Emax >> 3)
-    w = largest w with E[w] >= threshold
+    w = last window of the longest run of windows with E[w] >= threshold
 
-The taps of the burst are lags w to w + 4, and the timing offset is w - 4.
+When two runs are equally long, the run with the larger peak energy wins, and
+when their peaks are also equal, the earlier run wins. All-zero energies make
+one run of nine windows, so w = 8. The taps of the burst are lags w to w + 4,
+and the timing offset is w - 4.
 
 We do not take the highest-energy window, because it is ambiguous on channels
 with equal taps. The trellis decides each bit three steps after it enters tap
@@ -141,26 +145,83 @@ with equal taps. The trellis decides each bit three steps after it enters tap
 energy at tap 4 does nothing for the decision on its own bit. With two equal
 paths one symbol apart, windows L - 3 to L hold the same energy and the
 largest is picked by noise. The earliest of them puts one path at tap 4 and
-loses about half the energy, about 3 dB. The latest window within the margin
-starts at the first path. It drops a leading path only when that path carries
-less than 1/8 of the energy (0.58 dB).
+loses about half the energy, about 3 dB. The last window of the run starts at
+the first path. It drops a leading path only when that path carries less than
+1/8 of the energy (0.58 dB).
 
-The rule has a known weakness. The 13 lags reach shifts at which the
-training code's sidelobes are not zero and data bits enter the correlation,
-so the latest window within 1/8 of the maximum can be one that holds only
-sidelobes. The decisions of such a burst are then close to chance. In model
-runs of 2,000 random bursts per condition the rule picked a wrong window on:
+The runs are needed because the 13 lags reach shifts at which the training
+code's sidelobes are not zero and data bits enter the correlation. A window
+that holds only such sidelobes can come within 1/8 of the largest energy.
+Every window that contains all the significant paths is within the margin,
+and the code has no sidelobe within five lags of a path, so the windows of the
+channel form one run. A sidelobe window usually stands apart from it, and the
+run rule passes over it where taking the latest window within the margin
+would not.
 
-- 0.25% of noise-free bursts,
-- 12.3% of bursts at C/I 3 dB,
-- 27.4% of bursts at C/I 0 dB.
+The figures below come from ``python3 model/gen_cases.py --calibrate 2000
+--workers 12``, which runs 2,000 random bursts per condition (random code,
+offset and profile, fresh contexts, IRC on) through the model. The model's
+run rule is compared on the same bursts with the latest window within the
+margin and with the first window of the largest energy. A wrong window is one
+whose offset differs from the generator's. The bit error rates are taken
+against the transmitted bits over all bursts.
 
-The plain maximum-energy choice misses fewer windows under interference, but
-it keeps the ambiguity on equal taps. On equal taps at lags 4 and 5 the
-latest-window rule reports the true offset on 862 of 864 noise-free model
-bursts. We keep the rule and list the weakness. The testbench does not check a
-burst whose reported timing differs from the true offset against the
-transmitted bits, but it still checks it bit for bit against the model.
+========================  ==========  =============  ==============  ========  ===========
+Condition                 Wrong, run  Wrong, latest  Wrong, largest  BER, run  BER, latest
+========================  ==========  =============  ==============  ========  ===========
+noise-free                0.00%       0.25%          45.00%          0.00000   0.00126
+SNR 25 dB                 0.05%       0.10%          31.25%          0.00029   0.00054
+SNR 15 dB                 0.10%       0.20%          31.15%          0.00056   0.00110
+SNR 9 dB                  0.80%       0.90%          31.50%          0.00225   0.00269
+SNR 5 dB                  3.85%       4.10%          33.70%          0.01246   0.01363
+C/I 10 dB                 0.90%       0.95%          28.90%          0.00102   0.00128
+C/I 3 dB                  11.60%      12.25%         34.90%          0.00776   0.01301
+C/I 0 dB                  27.10%      27.35%         44.30%          0.03660   0.04483
+INR 30 dB                 0.75%       0.90%          29.45%          0.00079   0.00152
+INR 40 dB                 0.55%       0.75%          29.80%          0.00028   0.00130
+dead antenna, noise-free  0.15%       0.20%          44.75%          0.00079   0.00102
+dead antenna              0.30%       0.45%          30.60%          0.00149   0.00225
+identical, noise-free     0.20%       0.25%          45.65%          0.00097   0.00121
+identical                 0.15%       0.20%          30.40%          0.00050   0.00077
+clipped                   0.15%       0.20%          30.15%          0.00073   0.00098
+========================  ==========  =============  ==============  ========  ===========
+
+The C/I conditions carry noise at 25 dB SNR. In the INR conditions the
+interferer is at C/I 10 dB and 30 or 40 dB above the noise. The dead-antenna
+and identical-antenna conditions without a qualifier are at 15 dB SNR, and the
+clipped one drives the samples into saturation at 25 dB SNR.
+
+The same run draws 864 noise-free bursts with equal taps at lags 4 and 5
+(true window 4, 108 per training code, fixed seeds). The run rule and the
+latest window report the true offset on all 864, and the largest energy on
+none of them.
+
+The rule still picks a sidelobe window when the channel sits at one end of
+the offset range (-4, -3, +3 or +4). The far windows then hold only data
+sidelobes, and one of them can exceed the channel's own energy by more than
+1/8, or several can form a run longer than the channel's, which is short at
+the end of the range. Because 2,000 noise-free bursts show too few of these,
+the calibration also runs the window choice alone on 30,000 further bursts
+of each noise-free condition.
+
+========================  =========  ==============  ===============
+Condition                 Run rule   Latest window   Largest energy
+========================  =========  ==============  ===============
+noise-free                11         34              13,257
+dead antenna, noise-free  46         77              13,183
+identical, noise-free     44         87              13,485
+========================  =========  ==============  ===============
+
+This leaves 0.04% of noise-free bursts, and 0.15% with one antenna dead or
+both identical, decoded close to chance. The model's test of every code, offset
+and profile (288 noise-free bursts) holds one of them, training code 0 at
+offset -4 on the urban profile, which reports +4. The test allows that burst
+and no other. Under interference most wrong
+windows lie a few symbols from the true one and still hold the main paths,
+for example a single path placed at a later tap or a five-path channel that
+loses its first path, so they decode well. At C/I 3 dB, 11.6% of the bursts
+take a wrong window, yet the bit error rate is 0.0078, where chance on those
+bursts alone would give 0.058.
 
 Residual covariance
 -------------------
@@ -666,11 +727,18 @@ Cells by unit
 -------------
 
 The requirements put the block at about 38,000 standard cells, and the plan
-carried that figure until the first synthesis. On the frozen RTL the flow's
-synthesis at ``BMU_COUNT`` = 4 gives 51,058 standard cells in 498,695 um²,
-before scan, clock tree and repair. The flow's own report shows 51,064,
-because it also counts the six macros. The specification's limit is 76,000
-cells.
+carried that figure until the first synthesis. On the RTL of release 1.2 the
+flow's synthesis at ``BMU_COUNT`` = 4 gives 52,400 standard cells in
+511,621 um², before scan, clock tree and repair (51,058 cells in 498,695 um²
+on the frozen RTL of release 1.1). The flow's own report also counts the six
+macros. The specification's limit is 76,000 cells.
+
+The window-rule change of release 1.2 grows the estimator by 1,224 cells and
+311 registers. ABC maps the whole block at once, so the other units come out
+within 3% of their release 1.1 counts (their parts within 8%), by mapping
+alone. The layout keeps
+release 1.1's cells outside the changed logic (see the integration notes),
+and the notes below give release 1.1's figures.
 
 The table is generated by ``scripts/size/unit_cells.py``, which writes it to
 ``scripts/size/unit_cells.rst``, and is copied here. The script runs copies of
@@ -696,31 +764,31 @@ it as the count.
 ===============================  ====================================  ======  ==========  ==========  ===================  =================
 Unit                             Instance                              Cells   Area (um²)  Flip-flops  Cells, area mapping  Cells, units kept
 ===============================  ====================================  ======  ==========  ==========  ===================  =================
-Ingress                          ``u_ingress``                         942     10,951      181         897                  1,559
-Channel estimator                ``u_chest``                           4,259   45,287      770         3,368                6,248
-                                 of which ``u_square``                 632     6,112       53          562                  1,628
-Interference-rejection combiner  ``u_irc``                             14,363  134,623     1,472       9,750                15,548
-                                 of which ``u_divider``                157     1,871       32          130                  440
-                                 of which ``u_multiplier``             1,813   16,906      89          1,615                2,962
-                                 of which ``u_sqrt``                   327     3,585       60          246                  953
-Whitener                         ``u_whiten``                          4,788   46,677      541         3,696                7,328
-                                 of which ``g_cross[0].u_multiplier``  964     9,178       68          862                  1,788
-                                 of which ``g_gain[0].u_multiplier``   1,468   14,187      87          1,354                2,962
-Branch-metric array              ``u_bmu_array``                       18,261  154,323     916         12,243               24,332
-                                 of which ``g_unit[0].u_bmu``          4,321   36,873      232         2,912                6,038
-                                 of which ``g_unit[1].u_bmu``          4,232   35,341      192         2,834                6,038
-                                 of which ``g_unit[2].u_bmu``          4,225   35,460      192         2,819                6,038
-                                 of which ``g_unit[3].u_bmu``          4,254   35,764      192         2,811                6,038
-Add-compare-select               ``u_acs``                             2,199   22,834      346         1,446                3,067
-Traceback and soft output        ``u_traceback``                       2,663   34,706      796         2,408                4,988
-Sequencer                        ``u_seq``                             660     8,840       201         511                  817
-Register file                    ``u_apb``                             1,259   13,692      290         997                  1,514
-Domain crossing                  ``u_cdc``                             672     11,639      317         633                  1,449
+Ingress                          ``u_ingress``                         945     11,012      181         908                  1,559
+Channel estimator                ``u_chest``                           5,483   59,109      1,081       4,364                7,632
+                                 of which ``u_square``                 635     6,153       53          567                  1,628
+Interference-rejection combiner  ``u_irc``                             14,493  134,619     1,472       9,622                15,527
+                                 of which ``u_divider``                163     1,897       32          128                  440
+                                 of which ``u_multiplier``             1,804   16,964      89          1,590                2,962
+                                 of which ``u_sqrt``                   302     3,581       60          247                  953
+Whitener                         ``u_whiten``                          4,812   46,557      541         3,712                7,328
+                                 of which ``g_cross[0].u_multiplier``  953     9,161       68          863                  1,788
+                                 of which ``g_gain[0].u_multiplier``   1,508   14,284      87          1,354                2,962
+Branch-metric array              ``u_bmu_array``                       18,273  153,854     916         12,189               24,064
+                                 of which ``g_unit[0].u_bmu``          4,374   37,081      232         2,915                5,971
+                                 of which ``g_unit[1].u_bmu``          4,192   35,097      192         2,812                5,971
+                                 of which ``g_unit[2].u_bmu``          4,277   35,594      192         2,818                5,971
+                                 of which ``g_unit[3].u_bmu``          4,212   35,321      192         2,793                5,971
+Add-compare-select               ``u_acs``                             2,142   22,459      346         1,452                3,063
+Traceback and soft output        ``u_traceback``                       2,658   34,691      796         2,406                4,988
+Sequencer                        ``u_seq``                             678     8,876       201         516                  824
+Register file                    ``u_apb``                             1,245   13,639      290         995                  1,514
+Domain crossing                  ``u_cdc``                             674     11,642      317         633                  1,449
 SRAM wrappers                    6 instances                           778     13,448      504         778                  810
 Group clock gates                4 instances                           4       80          0           4                    4
 Reset synchronizers              2 instances                           6       128         4           6                    14
-Top level and shared by units                                          204     1,468       0           140                  37
-Total                                                                  51,058  498,695     6,338       36,877               67,715
+Top level and shared by units                                          209     1,506       0           142                  37
+Total                                                                  52,400  511,621     6,649       37,727               68,813
 ===============================  ====================================  ======  ==========  ==========  ===================  =================
 
 The estimate and the design differ in these places:
@@ -757,7 +825,20 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit fe64e54. After it, an RTL change needs a reason
-from a report, a review or a failing test. The figures at freeze come from
+from a report, a review or a failing test.
+
+One change has been made since, in release 1.2: the channel estimator's
+window choice (``eq_chest``, its energy store and window choice). The latest
+window within 1/8 of the largest energy picked a window of training-code
+sidelobes on 0.25% of noise-free model bursts, 12.25% at C/I 3 dB and 27.35% at
+C/I 0 dB, and the decisions of such a burst are close to chance. The run rule
+of *Channel estimation* removes those picks on noise-free bursts and lowers the
+error rate in every condition of the calibration. The nine window energies
+are kept during the search, and a second pass of nine cycles chooses the
+window, so the estimator takes ten more cycles and the burst interval grows
+from 1,353 to 1,363 cycles. The change adds 311 registers, and no other unit
+changes. It is made as a functional ECO on the release 1.1 layout (see the
+integration notes). The figures at freeze come from
 the flow's placement at ``BMU_COUNT`` = 4 (run 2). The RTL changed between
 that run and the freeze only in form, to let Icarus compile it, and the unit
 benches and the testbench gave the same results before and after.
@@ -1032,13 +1113,16 @@ Verification
 The testbench passes a burst only when every soft bit and metadata field
 equals the model's. It also checks hard decisions against the transmitted
 bits, exactly on noise-free bursts and as an error count under a limit per
-condition on noisy ones. The limits were set from a calibration run of the
-burst generator (``model/gen_cases.py --calibrate 2000``). A burst whose
-reported timing differs from the true offset is not checked against the
-transmitted bits (see *Channel estimation*). The case files are written by
-the generator into ``tests/cases/``.
+condition on noisy ones. The limits were set from the calibration run in
+*Channel estimation*, and every burst with transmitted bits is held to them
+whatever timing it reports. The case files are written by the generator into
+``tests/cases/``. In ``window.hex``, a burst on which the model reports the
+true offset carries a flag (bit 16 of its limit word), and its reported
+timing must then equal the true offset.
 
-The testbench has ten runs, each with its own seed.
+The testbench has eleven runs, each with its own seed. In every run it
+compares ``sb_timing`` on the first beat of a flagged burst with the true
+offset, and a mismatch fails the run with the burst's name and both values.
 
 ================  ===========================================  ==========================================================================================
 Run               Case files                                   What it checks
@@ -1053,6 +1137,7 @@ framing           framing (24 bursts)                          every framing err
 config            config (24 bursts)                           configuration and training-code changes under sustained traffic
 cases             degenerate, averaging, codes_timing          degenerate covariances, the averaging and restart rules, and every code at every timing offset
 registers         single                                       reset values, every field, read-only and unmapped addresses, ``apb_paddr[1:0]``, writes held by a transfer
+window            window (40 bursts)                           timing misses of the latest-window rule, ties between runs, low energies, sent back to back with random ``sb_ready``
 ================  ===========================================  ==========================================================================================
 
 The 27 reset points of a reset run are three in mid-input, three in
@@ -1068,7 +1153,7 @@ Three more checks read internal nodes, which the netlists do not keep. They
 are bound to the RTL modules from a file of their own
 (``tb/hull_eq_rtl_checks.sv``), and the testbench file stays the same for RTL
 and netlists. ``tb/run_rtl_checks.sh`` builds the testbench with them on the
-RTL, or on a patched copy named as its argument, and runs the ten runs.
+RTL, or on a patched copy named as its argument, and runs every run.
 ``make check-rtl-asserts`` runs it in CI, and ``make check-rtl-asserts-bad``
 must fail on a copy whose status snapshot reloads while it is copied. The
 checks are:
@@ -1084,19 +1169,53 @@ checks are:
 Results
 -------
 
-At commit 38f6212, ``signoff run --only design,bench`` passed 14 of 14 design
-items and 14 of 14 bench items, and every one of the ten runs passed.
+At the commit of the window-rule change, ``tb/run_rtl_checks.sh`` passed all
+eleven runs on the RTL, and ``signoff run --only
+lock,design,bench,coverage,mutants`` passed every item (design 14 of 14, bench
+15 of 15). The window run sends the 40 bursts of ``window.hex`` and checks the
+timing of the 14 flagged ones.
 
 =====================================  ==============  ===================================================
 Figure                                 Value           Run
 =====================================  ==============  ===================================================
-burst interval at ``BMU_COUNT`` = 4    1,353 cycles    workload
+burst interval at ``BMU_COUNT`` = 4    1,363 cycles    workload
 live bursts with the decoder stalled   4               backpressure (5,000-cycle stall)
 ``rx_ready`` after ``rst_n`` release   272 cycles      every run (270 to 272 by the phase of ``pclk``, see *Resets*)
 slowest held configuration write       7 to 8 pclk     reset runs, config, config_held, registers (the transfer bound is 16 pclk)
 first access after ``presetn``         3 pclk          reset_apb, reset_both (access cycles, ``apb_pready`` cycle included)
 writes held by a transfer              16              registers
 =====================================  ==============  ===================================================
+
+We also ran the eleven runs with the estimator of release 1.1
+(``rtl/eq_chest.sv`` at commit 9ac135e) in a patched copy. The window run
+fails at its first burst, to which the old rule gives a timing of +4::
+
+    BENCH FAIL at 25031.050 ns (clk cycle 1953): window burst 0 beat 0: expected soft 6276586679d9 carrier 0 slot 0 timing 12 snr 69, got soft a9da53c66565 carrier 0 slot 0 timing 4 snr 6
+    BENCH FAIL at 25031.050 ns (clk cycle 1953): window burst 0: timing expected -4 (the true offset), got 4
+
+Workload, backpressure and cases fail too, because the expected outputs of
+``workload.hex`` and ``saturation.hex`` now follow the new rule. The other
+seven runs pass.
+
+``window.hex`` holds three groups. The first has 28 bursts on which the
+latest-window rule reports a wrong timing (10 noise-free, 7 at C/I 3 dB, 7 at
+C/I 0 dB, 4 at 9 dB SNR), 12 of them flagged. The second has eight noise-free
+bursts with two single-tap rays at lags 3 and 9, so that windows 0 to 3 and 5
+to 8 form two runs of four with the larger peak in the earlier run, four of
+them with every energy under 1,024. The third has two bursts whose window
+energy is under 16, each followed in its context by a strong burst with a
+power shift of 1, whose SNR code shows the averaged power.
+
+The second and third groups were added for mutants that the first group left
+alive. With the first group alone, the mutant check's draw held three mutants
+in the new window choice and the window run caught one; ``peak_grows`` stuck
+at 1 and ``run_peak`` reset to 1,024 survived, because each changes the choice
+only between two runs of equal length. By hand we also applied ``energy`` bit
+0 stuck at 1, which shows only in the averaged power of a later burst. Each
+of the three is caught by the window run with the final file. With it,
+``signoff run --only mutants`` caught 27 of 30 mutants over all modules and
+16 of 20 in control logic, and every survivor is one of the older ones
+argued below.
 
 Six RTL faults were injected on purpose into a copy of the RTL, and the
 testbench caught each of them.
@@ -1199,33 +1318,43 @@ Still to run: gate-level simulation and every later sign-off check.
 Error rates of the model
 ------------------------
 
-These are model figures from the calibration run, 2,000 bursts per condition
-with random code, timing offset and channel profile, on fresh contexts. The
-C/I conditions also carry noise at 25 dB SNR. They set the testbench's limits
-and are not measurements of the RTL, although the RTL matches the model bit
-for bit on every burst it has run.
+These are model figures from the calibration run in *Channel estimation*,
+taken over all bursts. They are not measurements of the RTL, although the RTL
+matches the model bit for bit on every burst it has run. The error rates with
+IRC_ENABLE = 1 are in the table of that section, and the ones below with the
+combiner off show its gain, a factor of seven at C/I 3 dB.
 
-=====================  ======================
-Condition              BER, IRC_ENABLE = 1
-=====================  ======================
-noise-free             0.0013 (0 with correct timing)
-SNR 25 dB              0.0005
-SNR 15 dB              0.0011
-SNR 9 dB               0.0027
-SNR 5 dB               0.0136
-C/I 10 dB              0.0013
-C/I 3 dB               0.0130
-C/I 0 dB               0.0448
-=====================  ======================
+The limit of a condition is the largest error count of its 2,000 bursts, plus
+a quarter of it and at least 2, in errors per burst of 116 bits, and 0 where
+every burst decoded exactly. A single burst whose window holds only
+sidelobes decodes close to chance and sets most of the limits, so the check
+against the transmitted bits catches gross faults only, while the comparison
+with the model stays exact.
 
-On bursts with correct timing the combiner's gain shows clearly.
+========================  ===================  =============  ==============
+Condition                 BER, IRC_ENABLE = 0  Limit, IRC on  Limit, IRC off
+========================  ===================  =============  ==============
+noise-free                0.00000              0              0
+SNR 25 dB                 0.00029              85             85
+SNR 15 dB                 0.00057              85             85
+SNR 9 dB                  0.00192              85             85
+SNR 5 dB                  0.00975              77             77
+C/I 10 dB                 0.00197              79             78
+C/I 3 dB                  0.05546              85             84
+C/I 0 dB                  0.16637              88             93
+INR 30 dB                 0.00153              88             88
+INR 40 dB                 0.00101              78             79
+dead antenna, noise-free  0.00079              83             83
+dead antenna              0.00149              79             79
+identical, noise-free     0.00097              74             74
+identical                 0.00051              75             79
+clipped                   0.00071              74             72
+========================  ===================  =============  ==============
 
-==========  ==================  ==================
-Condition   IRC_ENABLE = 1      IRC_ENABLE = 0
-==========  ==================  ==================
-C/I 3 dB    0.0004              0.047
-C/I 0 dB    0.0011              0.135
-==========  ==================  ==================
+Only the plain noise-free condition keeps a limit of 0. With a dead or an
+identical antenna, 3 and 4 of the 2,000 calibration bursts took a sidelobe
+window and decoded with up to 66 and 59 errors, so those limits are 83 and 74,
+although their bursts in the case files all decode exactly.
 
 
 Open figures

@@ -100,8 +100,8 @@ def derotate(i, q, index):
 
 
 # CHANNEL ESTIMATOR
-def estimate_channel(samples, code):
-    """samples[a][n] = (i, q) derotated; returns window, taps, energy, lag powers."""
+def estimate_channel(samples, code, chooser=None):
+    """samples[a][n] = (i, q) derotated; returns window, taps and the chosen window's energy."""
     train = [1 - 2 * tsc_bit(code, 5 + j) for j in range(CORR_LENGTH)]
     taps_all = []
     for antenna in range(2):
@@ -124,11 +124,28 @@ def estimate_channel(samples, code):
             total += i * i + q * q
         power.append(total)
     energy = [sum(power[w:w + TAPS]) for w in range(WINDOWS)]
-    best = max(energy)
-    threshold = best - (best >> WINDOW_MARGIN_SHIFT)
-    window = max(w for w in range(WINDOWS) if energy[w] >= threshold)
+    window = (chooser or choose_window)(energy)
     taps = [taps_all[a][window:window + TAPS] for a in range(2)]
     return window, taps, energy[window]
+
+
+def choose_window(energy):
+    """Last window of the longest run within the margin; ties to the larger peak, then the earlier run."""
+    best = max(energy)
+    threshold = best - (best >> WINDOW_MARGIN_SHIFT)
+    window = 0
+    run_length = run_peak = 0
+    chosen_length = chosen_peak = 0
+    for w, value in enumerate(energy):
+        if value < threshold:
+            run_length = run_peak = 0
+            continue
+        run_length += 1
+        run_peak = max(run_peak, value)
+        if (run_length, run_peak) > (chosen_length, chosen_peak):
+            chosen_length, chosen_peak = run_length, run_peak
+            window = w
+    return window
 
 
 def training_symbol(code, bit_index):
@@ -386,13 +403,13 @@ def snr_code(record):
 
 
 # ONE BURST
-def equalize(raw, code, old_record, config):
+def equalize(raw, code, old_record, config, chooser=None):
     """raw[n] = (i0, q0, i1, q1) as received; returns outputs and the new record."""
     samples = [[], []]
     for n, (i0, q0, i1, q1) in enumerate(raw):
         samples[0].append(derotate(i0, q0, n))
         samples[1].append(derotate(i1, q1, n))
-    window, taps, energy = estimate_channel(samples, code)
+    window, taps, energy = estimate_channel(samples, code, chooser)
     timing = window - 4
     measured = residual_covariance(samples, code, window, taps)
     power_code = log2q(energy) << 3

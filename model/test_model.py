@@ -61,12 +61,30 @@ def test_derotation_saturates_minimum():
     assert channel.quantize(-3000.0) == -2048 and channel.quantize(3000.0) == 2047
 
 
+# WINDOW CHOICE
+def test_window_choice_on_hand_made_energies():
+    # a larger window standing alone loses to a run of three
+    assert eq.choose_window([0, 0, 100, 100, 100, 0, 0, 110, 0]) == 4
+
+    # equal runs: the larger peak wins wherever it lies
+    assert eq.choose_window([100, 105, 0, 0, 0, 100, 110, 0, 0]) == 6
+    assert eq.choose_window([100, 110, 0, 0, 0, 100, 105, 0, 0]) == 1
+
+    # equal runs and equal peaks: the earlier run wins
+    assert eq.choose_window([0, 100, 100, 0, 0, 0, 100, 100, 0]) == 2
+
+    # every window passes a threshold of 0, so the one run ends at window 8
+    assert eq.choose_window([0] * eq.WINDOWS) == 8
+
+
 # NOISE-FREE DECODING
+# On one burst of this set a sidelobe window holds more than 8/7 of the true
+# window's energy, so no window of the channel is within the margin and the
+# rule reports +4 for -4. It is the rule's known miss and the only one allowed.
+KNOWN_NOISE_FREE_MISSES = [(hex(eq.DEFAULT_TSC[0]), 0, "urban", 4)]
+
+
 def test_noise_free_every_code_and_offset():
-    # The window rule can land on a window of correlation sidelobes when the data
-    # bits next to the training code happen to correlate with it. That costs about
-    # 0.25% of random noise-free bursts in calibration, so a miss is allowed here
-    # only with the wrong timing, and only twice in 288 bursts.
     rng = random.Random(21)
     profiles = list(channel.PROFILES)
     missed = []
@@ -75,20 +93,24 @@ def test_noise_free_every_code_and_offset():
             for profile in profiles:
                 bits, raw = receive_clean(rng, code, window, profile)
                 out = eq.equalize(raw, code, eq.empty_record(), gen_cases.DEFAULT_CONFIG)
+                where = (hex(code), window, profile)
                 if out["timing"] != window - 4:
-                    missed.append((hex(code), window, profile, out["timing"]))
+                    missed.append(where + (out["timing"],))
                     continue
-                assert hard_errors(out, bits) == 0, (hex(code), window, profile)
-    assert len(missed) <= 2, missed
+                assert hard_errors(out, bits) == 0, where
+    assert missed == KNOWN_NOISE_FREE_MISSES, missed
 
 
 def test_equal_taps_report_true_timing():
-    rng = random.Random(23)
-    for code in eq.DEFAULT_TSC:
-        bits, raw = receive_clean(rng, code, 4, "pair")
-        out = eq.equalize(raw, code, eq.empty_record(), gen_cases.DEFAULT_CONFIG)
-        assert out["timing"] == 0
-        assert hard_errors(out, bits) == 0
+    # the calibration's set of 864 bursts, 108 for each code
+    count = 0
+    for index in range(len(eq.DEFAULT_TSC)):
+        for code, bits, raw in gen_cases.equal_taps_bursts(index):
+            out = eq.equalize(raw, code, eq.empty_record(), gen_cases.DEFAULT_CONFIG)
+            assert out["timing"] == gen_cases.EQUAL_TAPS_WINDOW - 4, (hex(code), count, out["timing"])
+            assert hard_errors(out, bits) == 0, (hex(code), count)
+            count += 1
+    assert count == 864
 
 
 # RECORDS AND CASE FILES
@@ -117,6 +139,8 @@ def small_case_file():
     bits, raw, _ = gen_cases.draw(cases.rng, eq.DEFAULT_TSC[1], "snr15", 2, "urban", beats=160)
     beats = [raw[n] + (30, 1, 1, int(n == 159)) for n in range(160)]
     cases.add(30, 1, 1, raw, bits, gen_cases.NOT_CHECKED, -2, kind=gen_cases.FRAMING_ERROR, beats=beats)
+    bits, raw, _ = gen_cases.draw(cases.rng, eq.DEFAULT_TSC[5], "clean", 0, "single")
+    cases.add(11, 6, 5, raw, bits, 0, -4, timing_check=True)
     return cases
 
 
@@ -126,25 +150,30 @@ def test_case_file_round_trip():
         decoded = gen_cases.read_cases(cases.write(directory))
     assert len(decoded) == len(cases.bursts)
     fields = ("carrier", "slot", "tsc", "kind", "config", "tsc_write", "beats", "soft", "timing",
-              "snr", "output", "limit", "true_timing")
+              "snr", "output", "limit", "true_timing", "timing_check")
     for original, back in zip(cases.bursts, decoded):
         for field in fields:
             assert original[field] == back[field], field
         assert [original["bits"][k] for k in eq.SOFT_BITS] == [back["bits"][k] for k in eq.SOFT_BITS]
-    assert [burst["kind"] for burst in decoded] == [0, 0, 0, 2, 1]
+    assert [burst["kind"] for burst in decoded] == [0, 0, 0, 2, 1, 0]
     assert decoded[1]["tsc_write"] == (7, eq.DEFAULT_TSC[2])
+    assert [burst["timing_check"] for burst in decoded] == [0, 0, 0, 0, 0, 1]
+    assert decoded[5]["true_timing"] == -4 and decoded[5]["limit"] == 0
 
 
 def test_reader_rejects_bad_files():
     text = gen_cases.render(small_case_file().bursts)
     lines = text.splitlines()
     words = [index for index, line in enumerate(lines) if not line.startswith("//")]
+    limit_line = words[gen_cases.FILE_HEADER_WORDS + gen_cases.LIMIT_OFFSET]
     bad = {
         "no generator line": "\n".join(lines[1:]),
         "missing word": "\n".join(lines[:-1]),
         "wrong count": "\n".join(lines[:words[0]] + ["%016x" % 9] + lines[words[0] + 1:]),
         "reserved word": "\n".join(lines[:words[-1]] + ["%016x" % 1]),
         "short word": "\n".join(lines[:-1] + ["1234"]),
+        "reserved limit bit": "\n".join(lines[:limit_line] + ["%016x" % (1 << 17 | int(lines[limit_line], 16))]
+                                        + lines[limit_line + 1:]),
     }
     with tempfile.TemporaryDirectory() as directory:
         path = os.path.join(directory, "bad.hex")
@@ -212,6 +241,7 @@ def test_case_files_replay():
             assert out["beats"] == burst["soft"], where
             assert (out["timing"], out["snr"], burst["output"]) == (burst["timing"], burst["snr"], 1), where
             gen_cases.check_limit(out["bits"], burst["bits"], burst["limit"])
+            assert not burst["timing_check"] or out["timing"] == burst["true_timing"], where
 
 
 def test_framing_cases():

@@ -221,6 +221,7 @@ module eq_chest (
     logic [3:0]  power_lag;
     logic        evaluate;
     logic [3:0]  evaluate_window;
+    logic        choose_begin;
 
     always_ff @(posedge clk) begin
         if (start) begin
@@ -242,11 +243,11 @@ module eq_chest (
             power_lag <= '0;
             evaluate <= 1'b0;
             evaluate_window <= '0;
-            search_done <= 1'b0;
+            choose_begin <= 1'b0;
         end else begin
             evaluate <= power_complete && power_lag >= 4'd4;
             evaluate_window <= power_lag - 4'd4;
-            search_done <= evaluate && evaluate_window == 4'd8;
+            choose_begin <= evaluate && evaluate_window == 4'd8;
             if (start) begin
                 power_lag <= '0;
             end else if (power_complete) begin
@@ -255,23 +256,92 @@ module eq_chest (
         end
     end
 
-    // WINDOW CHOICE
-    // The latest window within 1/8 of the largest energy is kept. Once the
-    // largest energy has been seen, the running threshold is final, and any
-    // earlier window is overruled by the maximum itself, so one pass suffices.
     always_ff @(posedge clk) begin
         if (start) begin
             best <= '0;
-            threshold <= '0;
-        end else if (evaluate) begin
-            if (window_energy >= best) begin
-                best <= window_energy;
-                threshold <= window_energy - (window_energy >> 3);
-                window <= evaluate_window;
-                energy <= window_energy;
-            end else if (window_energy >= threshold) begin
-                window <= evaluate_window;
-                energy <= window_energy;
+        end else if (evaluate && window_energy >= best) begin
+            best <= window_energy;
+        end
+    end
+
+    // ENERGY STORE
+    // The nine energies shift in during the search and out again, window 0
+    // first, while the window is chosen.
+    logic [26:0] stored [9];
+    logic        choosing;
+    logic [3:0]  choose_window;
+
+    always_ff @(posedge clk) begin
+        if (evaluate || choosing) begin
+            stored[8] <= window_energy;
+            for (int k = 0; k < 8; k++) begin
+                stored[k] <= stored[k+1];
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            choosing <= 1'b0;
+            choose_window <= '0;
+            search_done <= 1'b0;
+        end else begin
+            search_done <= choosing && choose_window == 4'd8;
+            if (start) begin
+                choosing <= 1'b0;
+            end else if (choose_begin) begin
+                choosing <= 1'b1;
+                choose_window <= '0;
+            end else if (choosing) begin
+                choose_window <= choose_window + 4'd1;
+                if (choose_window == 4'd8) begin
+                    choosing <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // WINDOW CHOICE
+    // Windows within 1/8 of the largest energy form runs of neighbours. The
+    // last window of the longest run is kept, and a tie goes to the run with
+    // the larger peak, then to the earlier run. A sidelobe window stands
+    // apart from the windows that hold the channel, so it loses to them.
+    logic [3:0]  run_length;
+    logic [26:0] run_peak;
+    logic [3:0]  chosen_length;
+    logic [26:0] chosen_peak;
+    logic        in_run;
+    logic [3:0]  next_length;
+    logic        peak_grows;
+    logic        peak_wins;
+
+    assign in_run = stored[0] >= threshold;
+    assign next_length = run_length + 4'd1;
+    assign peak_grows = stored[0] > run_peak;
+    assign peak_wins = stored[0] > chosen_peak || run_peak > chosen_peak;
+
+    always_ff @(posedge clk) begin
+        if (choose_begin) begin
+            threshold <= best - (best >> 3);
+            run_length <= '0;
+            run_peak <= '0;
+            chosen_length <= '0;
+            chosen_peak <= '0;
+        end else if (choosing) begin
+            if (in_run) begin
+                run_length <= next_length;
+                if (peak_grows) begin
+                    run_peak <= stored[0];
+                end
+                if (next_length > chosen_length || (next_length == chosen_length && peak_wins)) begin
+                    chosen_length <= next_length;
+                    chosen_peak <= peak_grows ? stored[0] : run_peak;
+                    window <= choose_window;
+                    energy <= stored[0];
+                end
+            end else begin
+                run_length <= '0;
+                run_peak <= '0;
             end
         end
     end

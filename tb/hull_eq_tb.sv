@@ -215,6 +215,7 @@ module hull_eq_tb;
     string path;
     logic [63:0] header;
     logic [63:0] meta;
+    logic [63:0] limit;
 
     for (int index = 0; index < CASE_WORDS; index++)
       case_words[index] = '0;
@@ -236,10 +237,14 @@ module hull_eq_tb;
     for (int burst = 0; burst < case_bursts; burst++) begin
       header = case_header(burst);
       meta = case_word(burst, 176);
+      limit = case_word(burst, 179);
       if (header[23:16] == 0 || header[23:16] > MAX_BEATS || header[27:24] > KIND_DISCARDED)
         fail($sformatf("%s burst %0d: bad header %016h", name, burst, header));
       if ((header[27:24] == KIND_NORMAL) != meta[24])
         fail($sformatf("%s burst %0d: kind %0d disagrees with the output flag", name, burst, header[27:24]));
+      if (limit[63:17] != 0
+          || (limit[16] && (header[27:24] != KIND_NORMAL || $signed(limit[15:8]) < -4 || $signed(limit[15:8]) > 4)))
+        fail($sformatf("%s burst %0d: bad limit word %016h", name, burst, limit));
     end
     $display("case %s: %0d bursts", name, case_bursts);
   endtask
@@ -253,6 +258,8 @@ module hull_eq_tb;
     logic [7:0]            snr;
     logic [SOFT_BITS-1:0]  bits;
     logic [7:0]            limit;
+    logic signed [7:0]     true_timing;
+    logic                  timing_checked;   // reported timing must equal the true one
     logic [15:0]           burst;
     logic [7:0]            file;
   } expected_t;
@@ -278,6 +285,8 @@ module hull_eq_tb;
     expected.bits[115:64] = word[51:0];
     word = case_word(burst, 179);
     expected.limit = word[7:0];
+    expected.true_timing = word[15:8];
+    expected.timing_checked = word[16];
     expected.burst = 16'(burst);
     expected.file = 8'(case_id);
     return expected;
@@ -482,6 +491,7 @@ module hull_eq_tb;
   int        out_beat = 0;
   int        out_bit_errors = 0;
   int        out_mismatches = 0;
+  int        timing_checks = 0;
   bit        monitor_flush = 1'b0;
 
   task automatic output_beat();
@@ -517,6 +527,12 @@ module hull_eq_tb;
         fail($sformatf("%s beat %0d: expected soft %012h carrier %0d slot %0d timing %0d snr %0d, got soft %012h carrier %0d slot %0d timing %0d snr %0d",
                        name, out_beat, expected_soft, out_expected.carrier, out_expected.slot, out_expected.timing,
                        out_expected.snr, sb_soft, sb_carrier, sb_slot, sb_timing, sb_snr));
+    end
+
+    if (out_beat == 0 && out_expected.timing_checked) begin
+      timing_checks++;
+      if ($signed(sb_timing) != out_expected.true_timing)
+        fail($sformatf("%s: timing expected %0d (the true offset), got %0d", name, out_expected.true_timing, $signed(sb_timing)));
     end
 
     // hard decisions against the transmitted bits
@@ -1423,6 +1439,17 @@ module hull_eq_tb;
     end
   endtask
 
+  task automatic test_window();
+    load_case("window");
+    power_up(1'b1);
+    ready_mode = READY_RANDOM;
+    run_case(0, case_bursts - 1);
+    check_counters("window");
+    $display("window: %0d bursts with their timing checked", timing_checks);
+    if (timing_checks == 0)
+      fail("window: no burst had its timing checked");
+  endtask
+
   // The first burst in the range whose context already has a record. Its configuration is the one
   // written with the core held, since every field of it then shows in the output, while the bursts
   // before it restart their records and ignore the shifts and AVG_ENABLE.
@@ -1653,6 +1680,7 @@ module hull_eq_tb;
       "config":       test_config();
       "cases":        test_cases();
       "registers":    test_registers();
+      "window":       test_window();
       default:        fail($sformatf("unknown test '%s'", test_name));
     endcase
 
