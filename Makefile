@@ -87,6 +87,8 @@ route: global_route
 # session. The first round starts from the routed layout, and each later one from the one before.
 # The first two repair timing, slew and clock leaves; the third mends only the long wires left.
 ECO_CORNERS := ss_100C_1v60 ff_n40C_1v95
+ECO_HOLD_FILE = $(if $(filter eco_function eco_repair,$(1)),$(FLOW)/eco_start_cells.txt)
+ECO_HOLD_ENV = $(if $(filter eco_function eco_repair,$(1)),ECO_HOLD=$(FLOW)/eco_start_cells.txt)
 define eco_round
 	@for corner in $(ECO_CORNERS); do \
 		$(STAGE) $(2)_parasitics_$$corner $(FLOW)/$(2)_parasitics/$$corner.spef -- flow/eco_parasitics.tcl flow/setup.tcl \
@@ -95,7 +97,8 @@ define eco_round
 	done
 	@$(STAGE) $(2) $(FLOW)/$(2).odb -- flow/eco.tcl constraints/func.sdc constraints/shift.sdc $(OPENROAD_INPUTS) \
 		$(FLOW)/$(1).odb $(foreach corner,$(ECO_CORNERS),$(FLOW)/$(2)_parasitics/$(corner).spef) \
-		-- env ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_MODE=$(3) $(OPENROAD) flow/eco.tcl
+		$(ECO_HOLD_FILE) \
+		-- env ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_MODE=$(3) $(ECO_HOLD_ENV) $(OPENROAD) flow/eco.tcl
 endef
 eco: route
 	$(call eco_round,route,eco,repair)
@@ -104,18 +107,59 @@ eco2: eco
 eco3: eco2
 	$(call eco_round,eco2,eco3,drive)
 
-final: eco3
-	@$(STAGE) final $(FLOW)/final.odb -- flow/final.tcl constraints/func.sdc $(OPENROAD_INPUTS) $(FLOW)/eco3.odb \
+# RELEASE 1.1 AND THE FUNCTIONAL ECO
+# The released layout is rebuilt from its commit, in a folder of its own at eight threads, and the
+# window-rule change is made on it as a functional ECO. The stages above build the changed RTL from
+# scratch, which the ECO does not use beyond synthesis.
+RELEASE_1_1 := 9ac135e
+START_DIR := build/release_1_1
+START_FLOW := $(START_DIR)/build/flow
+ECO_LIBERTY := $(CELLS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(CELLS)/sky130_sram_2kbyte_1rw1r_32x512_8_ss.lib \
+	$(CELLS)/sky130_sram_1kbyte_1rw1r_32x256_8_ss.lib
+.PHONY: start eco_netlist eco_function eco_repair eco_wires cases
+
+start:
+	@git cat-file -e $(RELEASE_1_1)^{commit} 2>/dev/null || { echo "commit $(RELEASE_1_1) of release 1.1 is not in this clone"; exit 1; }
+	mkdir -p $(START_DIR)
+	git archive $(RELEASE_1_1) | tar -x -C $(START_DIR)
+	$(MAKE) -C $(START_DIR) gds THREADS=8
+
+eco_netlist: synth start
+	@$(STAGE) eco_netlist $(FLOW)/eco_change.json -- flow/eco_netlist.py flow/eco_registers.txt $(START_FLOW)/final.v \
+		$(FLOW)/synth.v $(ECO_LIBERTY) \
+		-- python3 flow/eco_netlist.py --start $(START_FLOW)/final.v --synth $(FLOW)/synth.v --liberty $(ECO_LIBERTY) \
+		--registers flow/eco_registers.txt --out $(FLOW)/eco_change.json
+
+eco_function: eco_netlist
+	@$(STAGE) sram_lef $(FLOW)/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef -- flow/sram_lef.py \
+		-- python3 flow/sram_lef.py --out $(FLOW)/sram
+	@$(STAGE) eco_function $(FLOW)/eco_function.odb -- flow/eco_function.tcl $(OPENROAD_INPUTS) $(START_FLOW)/final.odb \
+		$(START_FLOW)/scan_chains.txt $(FLOW)/eco_change.json \
+		-- env ECO_START=$(START_FLOW) $(OPENROAD) flow/eco_function.tcl
+
+eco_repair: eco_function
+	$(call eco_round,eco_function,eco_repair,timing)
+eco_wires: eco_repair
+	$(call eco_round,eco_repair,eco_wires,drive)
+
+final: eco_wires
+	@$(STAGE) final $(FLOW)/final.odb -- flow/final.tcl constraints/func.sdc $(OPENROAD_INPUTS) $(FLOW)/eco_wires.odb \
 		-- $(OPENROAD) flow/final.tcl
+
+# Case files of the testbench, written by the model's generator.
+cases:
+	python3 model/gen_cases.py
 
 gds: final
 	@$(STAGE) gds $(FLOW)/final.gds -- flow/gds.py $(FLOW)/final.def \
 		-- klayout -zz -rd def_path=$(FLOW)/final.def -rd gds_path=$(FLOW)/final.gds -r flow/gds.py
 	python3 scripts/cells/check_cells.py $(FLOW)/final.v $(FLOW)/final.def $(FLOW)/final.gds
 
+# The ECO's cells are drawn in magenta, and a second picture frames them.
 final-picture: final
-	@$(STAGE) final_picture $(FLOW)/final.png -- flow/picture.py $(FLOW)/final.def \
-		-- klayout -zz -rd def_path=$(FLOW)/final.def -rd png_path=$(FLOW)/final.png -r flow/picture.py
+	@$(STAGE) final_picture $(FLOW)/final.png -- flow/picture.py $(FLOW)/final.def $(FLOW)/eco_start_cells.txt \
+		-- klayout -zz -rd def_path=$(FLOW)/final.def -rd png_path=$(FLOW)/final.png \
+		-rd start_cells_path=$(FLOW)/eco_start_cells.txt -r flow/picture.py
 
 picture: place
 	@$(STAGE) picture $(FLOW)/place.png -- flow/picture.py $(FLOW)/place.def \
@@ -136,9 +180,11 @@ check-cells-bad: cells
 check-floorplan: place
 	openroad -python -exit -no_splash scripts/floorplan/check_floorplan.py $(FLOW)/place.odb
 
-# A pin order with two bits swapped must fail the floorplan check.
-check-floorplan-bad: place
-	@if openroad -python -exit -no_splash scripts/floorplan/check_floorplan.py $(FLOW)/place.odb \
+# A pin order with two bits swapped must fail the floorplan check. CI runs it on the placed
+# database, sign-off on the final one.
+FLOORPLAN_DB ?= $(FLOW)/place.odb
+check-floorplan-bad:
+	@if openroad -python -exit -no_splash scripts/floorplan/check_floorplan.py $(FLOORPLAN_DB) \
 			--pin-order tests/cases/pin_order_swapped.txt > $(FLOW)/check_floorplan_bad.log 2>&1; then \
 		echo "check_floorplan.py passed a swapped pin order"; exit 1; \
 	else \
@@ -161,13 +207,13 @@ clean-flow:
 # SCAN SHIFT AND FOUR-STATE SIMULATIONS
 .PHONY: check-scan check-scan-bad check-xcheck check-xcheck-bad check-rtl-asserts check-rtl-asserts-bad
 
-SCAN_NETLIST ?= $(FLOW)/place.v
+SCAN_NETLIST ?= $(FLOW)/final.v
 
-check-scan: place
+check-scan:
 	python3 scripts/scan/run_scan.py $(SCAN_NETLIST) --chains $(FLOW)/scan_chains.txt
 
 # Two flops of chain 3 swapped and chain 5 cut, from tests/cases/scan_faults.txt, must each fail.
-check-scan-bad: place
+check-scan-bad:
 	python3 scripts/scan/run_scan.py $(SCAN_NETLIST) --chains $(FLOW)/scan_chains.txt --bad
 
 check-xcheck:
@@ -234,6 +280,24 @@ handoff: gds
 check-handoff-bad: handoff
 	python3 scripts/handoff/check_bad.py --handoff $(HANDOFF)
 
+# RELEASE VIEWS AGAINST RELEASE 1.1
+# The abstract's pins must equal release 1.1's. A port arc that moved by more than the hand-off
+# tolerance is listed in the comparison with its size, for the integration notes.
+RELEASE_1_1_HANDOFF := $(START_DIR)/build/handoff
+.PHONY: release_1_1_views check-release-views check-release-views-bad
+
+release_1_1_views: start
+	$(MAKE) -C $(START_DIR) handoff THREADS=8
+
+check-release-views: handoff release_1_1_views
+	python3 scripts/handoff/compare_release.py --old $(RELEASE_1_1_HANDOFF) --new $(HANDOFF) \
+		--report $(HANDOFF)/release_comparison.txt
+
+# Release 1.2's abstract with rx_valid moved by one track, a cut view, an abstract without pins and
+# a missing view must each fail the comparison, and a hold moved by 30 ps must be listed.
+check-release-views-bad: handoff
+	python3 scripts/handoff/compare_release_bad.py --views $(HANDOFF) --work build/release_views_bad
+
 # FULL SIGN-OFF
 # Every check runs even when an earlier one fails, and the target fails if any did. A release run
 # gives SIGNOFF_FLAGS=--record, which renews runs/signoff.csv.
@@ -242,7 +306,7 @@ SIGNOFF_FLAGS ?=
 signoff: gds final-picture
 	@status=0; mkdir -p build/own; \
 	signoff run signoff/hull_eq.toml -j 8 --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
-	python3 scripts/cells/check_cells.py $(FLOW)/synth.v $(FLOW)/place.v $(FLOW)/final.v $(FLOW)/final.def $(FLOW)/final.gds || status=1; \
+	python3 scripts/cells/check_cells.py $(FLOW)/synth.v $(FLOW)/final.v $(FLOW)/final.def $(FLOW)/final.gds || status=1; \
 	openroad -python -exit -no_splash scripts/floorplan/check_floorplan.py $(FLOW)/final.odb || status=1; \
 	python3 scripts/scan/run_scan.py $(FLOW)/final.v --chains $(FLOW)/scan_chains.txt || status=1; \
 	python3 scripts/xcheck/run_xcheck.py || status=1; \
@@ -251,6 +315,7 @@ signoff: gds final-picture
 	for mode in func shift; do for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
 		MODE=$$mode CORNER=$$corner $(OPENROAD) flow/clock_report.tcl > build/own/clock_report_$${mode}_$$corner.log 2>&1 || status=1; \
 	done; done; \
-	$(MAKE) --no-print-directory check-cells-bad check-floorplan-bad check-scan-bad check-xcheck-bad check-rtl-asserts-bad \
-		check-handoff-bad || status=1; \
+	$(MAKE) --no-print-directory check-release-views || status=1; \
+	$(MAKE) --no-print-directory check-cells-bad check-floorplan-bad FLOORPLAN_DB=$(FLOW)/final.odb check-scan-bad \
+		check-xcheck-bad check-rtl-asserts-bad check-handoff-bad check-release-views-bad || status=1; \
 	exit $$status

@@ -5,11 +5,40 @@ hull_eq integration notes
 ``hull_eq`` is the chip's one burst equalizer. It is a flat sky130hd block
 with six SRAM macros, placed between the burst router on its west edge and
 the register bus on its north edge. It is built with ``BMU_COUNT`` = 4 and
-takes one burst every 1,353 cycles in steady state (testbench run workload
-at commit 38f6212), against the 1,875 cycles that 24 carriers need. The design is given in *hull_eq
+takes one burst every 1,363 cycles in steady state (testbench run workload
+at commit e495e20), against the 1,875 cycles that 24 carriers need. The design is given in *hull_eq
 specification* and its ports, protocols and registers in *hull_eq ports and
 registers*. These notes list what the block needs from the chip and what the
 hand-off contains. Figures that do not exist yet are marked as to come.
+
+
+Release 1.2
+===========
+
+Release 1.2 changes the channel estimator's window rule (specification,
+*Channel estimation* and *RTL freeze*), and nothing else in the design. It is
+made as a functional ECO on the release 1.1 layout (commit 9ac135e), which
+the Makefile rebuilds from that commit (``make start``). The pins, the pin
+order, the outline, the macros, the supply grid and every cell of release 1.1
+outside the changed logic stay where they are, and sign-off's frozen check
+judges that against the release 1.1 database.
+
+- The ECO removes the 465 cells of release 1.1 in front of the estimator's
+  window, energy, threshold and ``search_done`` registers, and adds the new
+  logic (1,431 cells, mapped by the flow's synthesis script and cell list)
+  and 311 registers, which keep their RTL names.
+- The new registers hang on 37 copies of the estimator's clock leaves, each
+  fed from the input of the leaf that it copies, and join the scan chains
+  of their nearest start registers (see *Scan*).
+- The repair rounds after it add buffers and hold cells and resize cells in
+  place. They move no start cell, and a start cell is resized only where its
+  row has room. Their reports list every edit.
+
+The top must take the new GDS, netlists, SPEF, Liberty views and SDC, and
+run its timing, DRC, LVS and scan pattern generation again. The abstract's
+pins equal release 1.1's (``make check-release-views`` compares them, and the
+port timing of the Liberty views), so the floorplan and the pin routing of
+the top stay as they are. The burst interval grows by ten cycles, to 1,363.
 
 
 What the block needs from the chip

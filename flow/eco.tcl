@@ -1,20 +1,42 @@
 # One ECO round: ECO_INPUT names the checkpoint that it starts from, ECO_OUTPUT the one that it
 # writes, with its report, and the parasitics extracted from the input are read from
-# ECO_OUTPUT_parasitics. ECO_MODE chooses the edits: repair or drive.
+# ECO_OUTPUT_parasitics. ECO_MODE chooses the edits: repair, timing (repair without the clock
+# leaves) or drive.
 source flow/setup.tcl
 set eco_input $::env(ECO_INPUT)
 set eco_output $::env(ECO_OUTPUT)
 set eco_mode $::env(ECO_MODE)
-if {$eco_mode ni {repair drive}} {
-    error "ECO_MODE is $eco_mode, not repair or drive"
+if {$eco_mode ni {repair timing drive}} {
+    error "ECO_MODE is $eco_mode, not repair, timing or drive"
 }
 load_checkpoint $eco_input
 set block [ord::get_db_block]
+
+# START CELLS
+# After a functional ECO, ECO_HOLD names the file of the released layout's cells. None of them
+# may move or go: the repairs keep their buffers, and a start cell that a repair resizes keeps its
+# place, or its old size where the row has no room (see LEGALIZE THE CHANGES). Holding them
+# dont_touch was tried first, and the resizer stopped on the first load pin that it could not
+# buffer (RSZ-3006).
+set held_start {}
+set skip_removal {}
+if {[info exists ::env(ECO_HOLD)]} {
+    set handle [open $::env(ECO_HOLD)]
+    foreach name [split [string trim [read $handle]] \n] {
+        if {[$block findInst $name] eq "NULL"} {
+            error "start cell $name is not in $eco_input"
+        }
+        dict set held_start $name 1
+    }
+    close $handle
+    set skip_removal -skip_buffer_removal
+}
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set eco_report [open $flow_dir/$eco_output.rpt w]
 set dbu [$block getDbUnitsPerMicron]
+set db_handle [ord::get_db]
 
 # SLACK FIGURES AND SHIFT CONSTRAINTS
 proc slack_line {label} {
@@ -52,7 +74,7 @@ global_route -start_incremental
 
 # The repair rounds (ECO_MODE repair) mend timing, slew and clock leaves; the last round (ECO_MODE
 # drive) mends only the long wires that the earlier rounds left.
-if {$eco_mode eq "repair"} {
+if {$eco_mode in {repair timing}} {
     # CLOCK LEAF SLEW
     # A few leaves along the macro edges drive wires round a macro that the tree stage's estimate took
     # for much shorter. The register clock pins over 0.2 ns of slew at ss on the extracted layout (about
@@ -97,6 +119,10 @@ if {$eco_mode eq "repair"} {
     }
     set copies 0
     set behind 0
+    if {$eco_mode eq "timing"} {
+        puts $eco_report "clock leaves: [dict size $slow_pins] with register pins over 0.2 ns at ss, left as they are in this mode"
+        set slow_pins {}
+    }
     dict for {name pins} $slow_pins {
         set leaf [$block findInst $name]
         foreach group [pin_groups $pins] {
@@ -126,7 +152,9 @@ if {$eco_mode eq "repair"} {
             }
         }
     }
-    puts $eco_report "clock leaves: [dict size $slow_pins] with register pins over 0.2 ns at ss, $copies copies, $behind of them behind their leaf"
+    if {$eco_mode eq "repair"} {
+        puts $eco_report "clock leaves: [dict size $slow_pins] with register pins over 0.2 ns at ss, $copies copies, $behind of them behind their leaf"
+    }
 
     # FUNCTIONAL REPAIR
     # The margins leave room for the difference between the resizer's estimate and the extracted wires.
@@ -183,7 +211,7 @@ if {$eco_mode eq "repair"} {
     puts $eco_report [slack_line "with the estimate under the extracted values"]
 
     # FUNCTIONAL TIMING
-    repair_timing -setup -setup_margin 0.05
+    repair_timing -setup -setup_margin 0.05 {*}$skip_removal
     unset_dont_use $delay_cells
     unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin 0.03
@@ -195,7 +223,7 @@ if {$eco_mode eq "repair"} {
     read_shift_constraints
     set_dont_use $delay_cells
     repair_design -slew_margin 20 -cap_margin 20
-    repair_timing -setup -setup_margin 1.2
+    repair_timing -setup -setup_margin 1.2 {*}$skip_removal
     unset_dont_use $delay_cells
     repair_timing -hold -hold_margin 0.05
 
@@ -322,12 +350,63 @@ if {$eco_mode eq "repair"} {
 }
 
 # LEGALIZE THE CHANGES
-# Unchanged cells are locked, so that detailed placement moves only what the ECO added, resized or moved.
+# Unchanged cells are locked, so that detailed placement moves only what the ECO added, resized or
+# moved. A start cell of a functional ECO that was resized stays locked where it is, and takes its
+# old size back if the new one overlaps a neighbour in its row or a macro.
+set resized_start {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $held_start $name] && [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+        lappend resized_start $inst
+    }
+}
+set reverted 0
+if {[llength $resized_start]} {
+    set row_cells {}
+    set macro_boxes {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[[$inst getMaster] isBlock]} {
+            lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        } else {
+            dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
+        }
+    }
+    foreach inst $resized_start {
+        set box [$inst getBBox]
+        set overlap 0
+        foreach entry [dict get $row_cells [$box yMin]] {
+            lassign $entry left right other
+            if {$other ne $inst && $left < [$box xMax] && $right > [$box xMin]} {
+                set overlap 1
+                break
+            }
+        }
+        foreach macro $macro_boxes {
+            lassign $macro left bottom right top
+            if {$left < [$box xMax] && $right > [$box xMin] && $bottom < [$box yMax] && $top > [$box yMin]} {
+                set overlap 1
+            }
+        }
+        if {$overlap} {
+            $inst swapMaster [$db_handle findMaster [lindex [dict get $before [$inst getName]] 1]]
+            incr reverted
+        }
+    }
+    puts $eco_report "start cells: [llength $resized_start] resized in place, $reverted of them back to their old size for want of room"
+}
 set moved {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    set changed [expr {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]}]
+    if {$changed} {
         lappend moved $inst
+    }
+    if {[dict exists $held_start $name]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    } elseif {$changed} {
         $inst setPlacementStatus PLACED
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
@@ -340,6 +419,26 @@ foreach inst [$block getInsts] {
     }
 }
 puts $eco_report "ECO: [llength $moved] cells added, resized or moved"
+foreach inst $moved {
+    set name [$inst getName]
+    lassign [$inst getLocation] x y
+    set place "at [format %.2f [expr {$x / double($dbu)}]] [format %.2f [expr {$y / double($dbu)}]]"
+    if {![dict exists $before $name]} {
+        puts $eco_report "  added $name [[$inst getMaster] getName] $place"
+    } else {
+        lassign [dict get $before $name] location master
+        if {$master ne [[$inst getMaster] getName]} {
+            puts $eco_report "  resized $name $master to [[$inst getMaster] getName] $place"
+        } else {
+            puts $eco_report "  moved $name $place"
+        }
+    }
+}
+foreach name [dict keys $before] {
+    if {[$block findInst $name] eq "NULL"} {
+        puts $eco_report "  removed $name [lindex [dict get $before $name] 1]"
+    }
+}
 
 # REROUTE
 # The wires of every net on a changed cell or with changed pins are removed, so that the router builds them afresh.
