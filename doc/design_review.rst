@@ -6,7 +6,9 @@ The plan was reviewed against the requirements before design work started.
 Concrete cases were worked through it by hand from the kit's LEF and Liberty
 files: ordinary operation, limits, errors and mode changes, and the budgets.
 Nothing was simulated or synthesized for the review. Findings O1 to B5 come
-from the first pass, and R1 to R4 from a second pass over the fixed plan.
+from the first pass, and R1 to R4 from a second pass over the fixed plan. W1
+is not a review finding: it is the weakness of the R3 fix that release 1.1's
+specification listed, fixed in release 1.2.
 Every finding is fixed in *hull_eq specification* and has a testbench run or
 flow run that covers it.
 
@@ -197,7 +199,7 @@ commit 9ac135e that ends in SIGNOFF PASS (see the runs table).
        stays listed in the specification.
      - cases run: the equal-tap bursts of the codes_timing file report the
        true timing, bit-exact against the model
-     - passes
+     - passes; the rule is replaced in release 1.2 (W1)
    * - R4
      - A reset of one domain alone changed transfer data and handshake flops
        of the other domain asynchronously, beside logic that was still
@@ -211,3 +213,18 @@ commit 9ac135e that ends in SIGNOFF PASS (see the runs table).
        over every cycle of a transfer.
      - passes: reset sweep, and sign-off's crossing check on the final
        netlist in both modes (11 of 11 items, run 10)
+   * - W1
+     - The latest window within 1/8 of the largest energy can be one that
+       holds only training-code sidelobes: 0.25% of noise-free model bursts,
+       12.25% at C/I 3 dB and 27.35% at C/I 0 dB, each decoded close to
+       chance.
+     - high
+     - The last window of the longest run of windows within 1/8 of the
+       largest energy (release 1.2). The windows of the channel form a run,
+       and a sidelobe window stands apart from it.
+     - window run: 40 bursts, 28 of them ones that the old rule gets wrong,
+       14 held to the true timing, bit-exact against the model on RTL,
+       synthesized and final netlists; the model's calibration and noise-free
+       test
+     - passes (run 11); 0.04% of noise-free bursts at the ends of the offset
+       range remain, listed in the specification

@@ -40,6 +40,76 @@ pins equal release 1.1's (``make check-release-views`` compares them, and the
 port timing of the Liberty views), so the floorplan and the pin routing of
 the top stay as they are. The burst interval grows by ten cycles, to 1,363.
 
+The Liberty views of release 1.2 were compared with release 1.1's, every
+value of every table of every port arc. The arcs below moved by more than the
+hand-off tolerance of 20 ps at one corner or more ("within" means under it
+there). The figures are 1.2 less 1.1, the largest change over the table.
+
+================  ================  =========  =========  =========
+Port              Arc               ss (ns)    tt (ns)    ff (ns)
+================  ================  =========  =========  =========
+rx_carrier[0]     hold              -0.023     within     within
+rx_carrier[0]     setup             +0.035     within     within
+rx_carrier[2]     hold              +0.030     within     within
+rx_carrier[2]     setup             -0.026     within     within
+rx_carrier[3]     hold              +0.021     within     within
+rx_ready      clock to output   +0.057     +0.025     within
+rx_slot[1]    hold              +0.021     within     within
+rx_slot[2]    hold              +0.026     within     within
+rx_slot[2]    setup             -0.021     within     within
+rx_tsc[0]     hold              +0.026     within     within
+rx_tsc[2]     hold              +0.030     within     within
+rx_tsc[2]     setup             -0.026     within     within
+rx_valid      setup             +0.039     +0.025     within
+sb_carrier[0]     clock to output   +1.280     +0.614     +0.412
+sb_snr[0]     clock to output   -0.023     within     within
+sb_snr[6]     clock to output   -0.034     within     within
+sb_soft[15]   clock to output   -0.052     -0.022     within
+sb_soft[1]    clock to output   -0.029     within     within
+sb_soft[29]   clock to output   +1.259     +0.599     +0.402
+sb_soft[31]   clock to output   +1.300     +0.622     +0.411
+sb_soft[32]   clock to output   +1.267     +0.606     +0.408
+sb_soft[34]   clock to output   +1.276     +0.611     +0.412
+sb_soft[35]   clock to output   +1.219     +0.586     +0.391
+sb_soft[36]   clock to output   +1.400     +0.660     +0.448
+sb_soft[37]   clock to output   +1.248     +0.596     +0.398
+sb_soft[38]   clock to output   +1.243     +0.597     +0.402
+sb_soft[39]   clock to output   +1.304     +0.622     +0.422
+sb_soft[40]   clock to output   +1.279     +0.614     +0.411
+sb_soft[42]   clock to output   +1.306     +0.629     +0.419
+sb_soft[43]   clock to output   +1.276     +0.609     +0.411
+sb_soft[46]   clock to output   +1.254     +0.601     +0.405
+sb_soft[47]   clock to output   +1.330     +0.645     +0.439
+scan_in[2]    hold              +0.251     +0.143     +0.090
+scan_in[2]    setup             -0.227     -0.129     -0.081
+scan_in[3]    hold              -0.561     -0.238     -0.173
+scan_in[3]    setup             +0.726     +0.320     +0.228
+scan_in[4]    hold              +0.535     +0.293     +0.187
+scan_in[4]    setup             -0.485     -0.266     -0.170
+scan_out[1]   clock to output   +0.033     within     within
+scan_out[2]   clock to output   +0.582     +0.319     +0.202
+scan_out[3]   clock to output   +0.527     +0.289     +0.184
+scan_out[4]   clock to output   +0.036     within     within
+scan_out[6]   clock to output   +1.320     +0.638     +0.431
+================  ================  =========  =========  =========
+
+- The setup and hold arcs of the router inputs and ``rx_ready`` move by 21 to
+  57 ps at ss. These paths were not traced. The likely cause is the load of
+  the new leaf buffers on the estimator's branch of the ``clk`` tree, which
+  shares its upper levels with the ingress.
+- Fifteen ``sb_soft`` bits, ``sb_carrier[0]`` and ``scan_out[6]`` leave 1.22
+  to 1.40 ns later at ss (0.39 to 0.45 ns at ff). The last repair round of
+  the ECO put a hold cell (``dlygate4sd3_1``) between each of these output
+  registers and its port buffer, while repairing hold with a margin of
+  0.08 ns. Release 1.1 had no hold cell there, and the reason that these
+  outputs came under the margin in the ECO was not found. The outputs keep
+  3.1 ns of setup slack or more against their budgets at ss.
+- The ``scan_in`` and ``scan_out`` arcs of chains 2 to 4 move with their
+  new first and last flops (see *Scan*).
+
+The comparison is ``make check-release-views``, and it also requires the
+abstract's pins to equal release 1.1's exactly.
+
 
 What the block needs from the chip
 ==================================
@@ -166,14 +236,18 @@ Scan
 - ``scan_mode`` = 1 selects test mode. It bypasses both reset synchronizers,
   so the tester drives the resets from the ports.
 - ``scan_en`` shifts every chain and opens every clock gate. It is buffered
-  inside the block from its north pin to its 6,348 loads.
+  inside the block from its north pin to its loads, one on every scan flop
+  and clock gate.
 - There are eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, one for
   the ``pclk`` flops and seven for ``clk``. Each chain stays on one clock, so
   the chip needs no lockup latch at the block boundary. Each begins at its
   flop nearest its ``scan_in`` pin and ends at its flop nearest its
   ``scan_out`` pin.
-- Chain 0 holds the 366 ``pclk`` flops. Chains 1 to 7 hold 853 or 854
-  ``clk`` flops each, 6,338 in all.
+- Chain 0 holds the 366 ``pclk`` flops. Chains 1 to 7 hold the ``clk``
+  flops: 853, 1,026, 980, 864, 853, 853 and 854, 6,649 in all. Release 1.2
+  stitched its 311 new registers into the chains of their nearest
+  registers, so chains 2, 3 and 4 grew by 173, 127 and 11 and the longest
+  chain sets the shift time.
 - The tester must drive one clock into both ``clk`` and ``pclk``, with one
   phase. The shift constraints time the two ports as one clock at 20 MHz, and
   the block was closed that way.

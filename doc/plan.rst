@@ -457,10 +457,11 @@ start to the first sample read                                         2
 correlation, 13 lags x 16 reads                                        208
 read latency and the last sum                                          3
 lag power, 4 squares through the shared multiplier                     8
-window energies and window choice                                      2
+window energies                                                        2
+window choice, a second pass over the nine stored energies             10
 restart, then 5 lags x 16 reads for the taps                           82
 read latency, last tap and ``done``                                    4
-Total                                                                  309
+Total                                                                  319
 =====================================================================  ======
 
 =====================================================================  ======
@@ -483,8 +484,10 @@ The divisions are 24, 31, 31, 22 and 22 bits long. Each forms one bit per
 cycle and takes 2 more cycles, and the first starts in the last product cycle.
 The two square roots run while the next division proceeds.
 
-The front end takes 309 + 422 = 731 cycles, or 732 with the hand-off register
-between the two units, which leaves 168 cycles of the 900.
+The front end takes 319 + 422 = 741 cycles, or 742 with the hand-off register
+between the two units, which leaves 158 cycles of the 900. The front-end unit
+bench (``tb/unit/front/run.sh``, 600 bursts) measured 319 cycles for the
+estimator and 741 for the front end at commit e495e20.
 
 Trellis and burst interval
 --------------------------
@@ -505,19 +508,22 @@ The testbench measures the interval in its workload run as the mean distance
 between consecutive ``sb_last`` beats in steady state, with the router always
 valid and the decoder always ready, and prints
 ``FIGURE burst_interval_cycles N``. The goal is at most 1,600. The measured
-figures are from testbench run workload at commit 38f6212, at 8 and 16
+figures are from testbench run workload, at 8 and 16
 through ``scripts/bench/throughput.sh``, which builds the testbench with the
 other parameter value.
 
 =========  ===============  =================  ===============  ========  ==============  ==============
 BMU_COUNT  Cycles per step  Trellis, bound     Interval, bound  Measured  Margin, 1,600   Margin, 1,875
 =========  ===============  =================  ===============  ========  ==============  ==============
-4          4                632                1,532            1,353     247             522
+4          4                632                1,532            1,363     237             512
 8          2                336                1,236            1,053     547             822
 16         1                188                1,088            902       698             973
 =========  ===============  =================  ===============  ========  ==============  ==============
 
-The bounds use the front end's budget of 900 cycles. Traceback and the 15
+The row at 4 is measured at commit e495e20 (release 1.2), whose window
+choice adds ten cycles to the front end. The rows at 8 and 16 are release
+1.1's measurements and were not run again. The bounds use the front end's
+budget of 900 cycles. Traceback and the 15
 output beats take at most 400 cycles with the decoder ready, well inside any
 interval.
 
@@ -827,8 +833,9 @@ RTL freeze
 The RTL is frozen at commit fe64e54. After it, an RTL change needs a reason
 from a report, a review or a failing test.
 
-One change has been made since, in release 1.2: the channel estimator's
-window choice (``eq_chest``, its energy store and window choice). The latest
+One change has been made since, in release 1.2 (commit e495e20): the
+channel estimator's window choice (``eq_chest``, its energy store and window
+choice). The latest
 window within 1/8 of the largest energy picked a window of training-code
 sidelobes on 0.25% of noise-free model bursts, 12.25% at C/I 3 dB and 27.35% at
 C/I 0 dB, and the decisions of such a burst are close to chance. The run rule

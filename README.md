@@ -9,44 +9,78 @@ with per-survivor feedback of the fifth tap, and sends 116 six-bit soft bits
 with a timing offset and an SNR code to the channel decoder. It is built for
 sky130hd at 78 MHz on the fab's approved cell list, with six SRAM macros.
 
-**Status: signed off.** Release 1.1 is commit 9ac135e. Run 10, its
-`make signoff` on a clean clone (empty `build/` and `HOME`), ends in `SIGNOFF PASS hull_eq`,
-with every own check and the hand-off check passing; no item is pending,
-so `signoff/pending` is gone. The ECO runs in three rounds: two repair timing,
-slew and the clock leaves, and the third buffers the nets that the
-extraction shows routed round an SRAM. Release 1.0 (commit 3945178, run 8)
-was not signed off. The RTL is frozen at commit fe64e54.
+**Status: release 1.2 candidate.** The window-rule change is made as a
+functional ECO on the release 1.1 layout (commit ea73886), and run 11, the
+sign-off of that ECO in the working build, passed every check but the figure
+record, which a changed design must renew. The clean release run of that
+commit (`make signoff` with `SIGNOFF_FLAGS="--release --record"`, run 12) has
+not finished; release 1.1 (commit 9ac135e, run 10) is the signed-off
+release until it has. Release 1.2 changes the channel estimator's window
+rule, which picked a window of training-code sidelobes on 0.25% of
+noise-free bursts (12.3% at C/I 3 dB) in release 1.1. Sign-off's frozen check
+holds the pins, pin order, outline, placement and clock tree of release 1.1
+(see *Release 1.2* below). Release 1.0 (commit 3945178, run 8) was not
+signed off, and the RTL was frozen at commit fe64e54 before the window-rule
+change (commit e495e20).
 
-<img src="runs/r10_clean_three_round_eco.png" width="240" alt="routed hull_eq: survivor SRAMs at the top, sample SRAMs in the middle, statistics SRAMs at the bottom, logic in the bands between">
+<img src="runs/r11_functional_eco.png" width="240" alt="routed hull_eq with the ECO's cells in magenta, west of the SRAMs beside the estimator's logic">
+
+## Release 1.2
+
+The new rule takes the last window of the longest run of windows within 1/8
+of the largest energy (specification, *Channel estimation*). In the model's
+calibration it picks no wrong window on 2,000 noise-free bursts (release
+1.1: 5), 11.6% at C/I 3 dB and 27.1% at C/I 0 dB (12.25% and 27.35%), and
+lowers the bit error rate in every condition. The estimator stores its nine
+window energies and chooses in a second pass of nine cycles, so the burst
+interval grows from 1,353 to 1,363 cycles, and the change adds 311 registers.
+
+The ECO removes the 465 cells of release 1.1 in front of the changed
+registers and adds 1,742 (311 registers), placed with every release 1.1 cell
+locked; two repair rounds follow. Sign-off's frozen check, against the
+release 1.1 database, counts 1,827 cells added, 465 removed, 6 resized, none
+moved and 2,813 nets rerouted (run 11). The LEF abstract's pins equal release
+1.1's. The top must take the new GDS, netlists, SPEF, Liberty views and SDC,
+run its timing, DRC, LVS and scan patterns again, and note the port arcs that
+moved, which the integration notes list: among them 15 `sb_soft` bits,
+`sb_carrier[0]` and `scan_out[6]` leave 1.2 to 1.4 ns later at ss behind new
+hold cells.
+
+`make signoff` builds release 1.1 first, from its commit, into
+`build/release_1_1` (`make start` does only that), and then the ECO. To build
+release 1.1 alone, check out commit 9ac135e and run `make signoff` there.
 
 ## Targets and measured results
 
-Layout figures are from run 10 (`make signoff` on a clean clone of commit
-9ac135e), sign-off unless the column says otherwise.
+Layout figures are from run 11 (the sign-off of commit ea73886's ECO in the
+working build), sign-off unless the column says otherwise. Release
+1.1's figure (run 10) is given where the ECO changed it.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | 12.82 ns, setup slack >= 0 | +0.879 ns (func); shift (50 ns) +0.865 ns | sign-off |
-| Hold at ff, 1.95 V, -40 C, 50 ps | >= 0 | +0.080 ns (func and shift); +0.358 ns at ss, +0.127 ns at tt | sign-off |
-| Port registers about the mean clock arrival | 0.5 ns (func), 1.5 ns (shift), every corner | 0.491 ns func at ss (0.275 tt, 0.174 ff), 1.319 ns shift at ss | sign-off |
-| Register clock-pin slew at tt | <= 150 ps | 143 ps, none of 6,338 pins over | sign-off |
+| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | 12.82 ns, setup slack >= 0 | +0.779 ns (func); shift (50 ns) +0.746 ns (1.1: +0.879, +0.865) | sign-off |
+| Hold at ff, 1.95 V, -40 C, 50 ps | >= 0 | +0.081 ns (func and shift); +0.275 ns at ss, +0.111 ns at tt (1.1: +0.080 ff) | sign-off |
+| Port registers about the mean clock arrival | 0.5 ns (func), 1.5 ns (shift), every corner | 0.476 ns func at ss, 24 ps to spare (1.1: 0.491, 9 ps); 0.269 tt, 0.170 ff; 1.310 ns shift at ss | sign-off |
+| Register clock-pin slew at tt | <= 150 ps | 143 ps, 7 ps to spare as in 1.1; none of 6,649 pins over | sign-off |
 | Slew and capacitance limits | met | met: no pin over at any corner (SRAM address and mask pins held to the SDC, see Open items) | sign-off |
 | Clock-domain crossings, both modes | every crossing listed and structured | pass, 11 of 11 items | sign-off |
-| Burst interval, sustained | <= 1,600 cycles | 1,353 cycles at BMU_COUNT 4 (1,053 at 8, 902 at 16) | testbench workload |
-| Front-end time | <= 900 cycles | 731 cycles | front-end unit bench, commit ea981cc |
-| Size | about 38,000 cells (estimate); the specification's limit 76,000 | 51,058 standard cells after synthesis (by unit in the specification, *Cells by unit*) | sign-off size, `scripts/size/unit_cells.py` |
-| Outline | 1.5:1, west edge long, die area 4.820 to 4.845 mm² | 1795.8 x 2693.8 um, 4.838 mm², 46.3% utilization, 611,225 um² of cells | sign-off goals |
+| Frozen against release 1.1 | pins, pin order, outline, placement, clock tree kept | pass; 1,827 cells added, 465 removed, 6 resized, 0 moved, 2,813 nets rerouted | sign-off frozen |
+| Burst interval, sustained | <= 1,600 cycles | 1,363 cycles at BMU_COUNT 4 (1.1: 1,353) | testbench workload |
+| Front-end time | <= 900 cycles | 741 cycles on 600 bursts (1.1: 731) | front-end unit bench (`tb/unit/front/run.sh`), commit e495e20 |
+| Size | about 38,000 cells (estimate); the specification's limit 76,000 | 52,400 standard cells after synthesis of the release 1.2 RTL (1.1: 51,058; by unit in the specification, *Cells by unit*) | sign-off size, `scripts/size/unit_cells.py` |
+| Outline | 1.5:1, west edge long, die area 4.820 to 4.845 mm² | 1795.8 x 2693.8 um, 4.838 mm², 46.7% utilization, 628,964 um² of cells | sign-off goals |
 | Static IR drop, 5 mW per SRAM | <= 3% per rail | 0.044% | sign-off |
-| Power on the workload, tt | reported | 91.0 mW, 53.3 mW of it the six macros (estimate) | sign-off |
+| Power on the workload, tt | reported | 91.3 mW, 53.3 mW of it the six macros (estimate) | sign-off |
 | DRC, LVS and antennas on the GDS | clean | clean | sign-off |
 | Equivalence, RTL and gate-level simulation | pass | pass | sign-off equiv, rtl, gatesim |
 | Removed cells in any netlist, the GDS or a hand-off view | none | none | `scripts/cells/check_cells.py`, hand-off check |
 | Pin order, pin sides, SRAM pin drivers | as the specification | pass on the routed layout | `scripts/floorplan/check_floorplan.py` |
-| Scan chains on the final netlist | every chain shifts | 8 chains, 6,338 flops, pass | `scripts/scan/run_scan.py` |
-| Testbench | every soft bit and field equal to the model | 10 runs pass on RTL, synthesized and final netlists | sign-off bench and gatesim |
-| Coverage | 90% of lines and branches | 99.85% lines, 99.46% branches | sign-off coverage |
+| Scan chains on the final netlist | every chain shifts | 8 chains, 6,649 flops; pass on the netlist of the ECO's first stage (run 11) | `scripts/scan/run_scan.py` |
+| Testbench | every soft bit and field equal to the model | 11 runs pass on RTL, synthesized and final netlists | sign-off bench and gatesim |
+| Coverage | 90% of lines and branches | 99.85% lines, 99.31% branches | sign-off coverage |
 | Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 16 of 20; the RTL assertions catch three more | sign-off mutants, `make check-rtl-asserts` |
 | Hand-off views | built from the final layout and checked | pass, port timing of the Liberty views within 20 ps of the layout | `make handoff` |
+| Hand-off views against release 1.1 | abstract pins equal; moved port arcs listed | pins equal; 43 port arcs moved by more than 20 ps at one corner or more, listed in the integration notes | `make check-release-views` |
 
 ## Building and the hand-off views
 
@@ -56,22 +90,27 @@ The test command, which CI runs:
 
 It runs `signoff run signoff/hull_eq.toml --only lock,design,bench,coverage,mutants`,
 the testbench with the RTL assertions (`make check-rtl-asserts`), the
-four-state simulation, the flow through placement, the early sign-off on the
-placed database, the cell-list and floorplan checks, and each own check's bad
-input. It takes about 15 minutes.
+four-state simulation, the flow through placement on the release 1.2 RTL from
+scratch (the ECO does not use this placement, but it keeps the whole flow
+exercised), the early sign-off on the placed database, the cell-list and
+floorplan checks, and each own check's bad input. It takes about 15 minutes.
 
 The whole build and sign-off, from an empty `build/`:
 
     make signoff
 
-It runs every flow stage to the GDS, `signoff run` on the result, the own
-checks (cell list, floorplan, scan shift on the final netlist, four-state
-simulation, RTL assertions, clock-tree report per mode and corner) and each
-own check's bad input, and then builds and checks the hand-off views. It
-takes about 110 minutes on 8 threads (run 10: 107 minutes, of which the three
-ECO rounds took 14, 10 and 8, and the sign-off 19) and fails if any part
-fails. A release
-run adds `SIGNOFF_FLAGS=--record`, which renews `runs/signoff.csv`.
+It first rebuilds release 1.1 from commit 9ac135e in `build/release_1_1`, at
+eight threads with that commit's own Makefile and scripts, which needs the
+repository's history (a shallow clone fails here with a message). It then
+synthesizes the release 1.2 RTL, makes the ECO on the release 1.1 layout
+(`eco_netlist`, `eco_function`, `eco_repair`, `eco_wires`), writes the final
+views and the GDS, and runs `signoff run` on the result, the own checks (cell
+list, floorplan, scan shift on the final netlist, four-state simulation, RTL
+assertions, clock-tree report per mode and corner), the hand-off views with
+their check, the comparison of the views with release 1.1's (both releases'
+views are built), and each own check's bad input. It fails if any part
+fails. A release run adds `SIGNOFF_FLAGS="--release --record"`, which
+applies the release bars and renews `runs/signoff.csv`.
 
 The hand-off views alone, once the layout exists:
 
@@ -113,25 +152,40 @@ sky130A PDK with sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
 
 Sign-off has no open item. What remains, with its reason:
 
+- The last ECO round put hold cells on 15 `sb_soft` outputs, `sb_carrier[0]`
+  and `scan_out[6]`, whose clock-to-output grew by 1.22 to 1.40 ns at ss
+  against release 1.1 (they keep 3.1 ns of setup slack or more). The round
+  repairs hold with a 0.08 ns margin; why these outputs came under it in the
+  ECO, when release 1.1 had no hold cell there, was not found.
+- The window rule still picks a sidelobe window when the channel sits at
+  an end of the offset range: 11 of 30,000 noise-free model bursts (0.04%),
+  and 0.15% with one antenna dead or both identical. One burst of the model's
+  288-burst noise-free test is such a case and is listed there
+  (specification, *Channel estimation*).
+- With every burst checked against the transmitted bits, one sidelobe burst
+  per condition sets the error limits of the noisy conditions (74 to 93 of
+  116 bits), so that check catches gross faults only; the comparison with
+  the model stays exact.
 - The 128 SRAM address and mask pins cannot meet the kit's 0.04 ns slew
   limit from any cell. With a fixed `clkinv_16` beside each pin they measure
-  0.088 to 0.098 ns at ss in run 10, and each macro's entry under
-  `[[timing.macro_pin]]` in `signoff/hull_eq.toml` gives its figures; sign-off
-  holds those pins to the SDC's limit instead.
-- Port-register skew passes at ss with 9 ps to spare (0.491 ns against
+  0.088 to 0.098 ns at ss in run 10 (the ECO leaves these drivers as they
+  are), and each macro's entry under `[[timing.macro_pin]]` in
+  `signoff/hull_eq.toml` gives its figures; sign-off holds those pins to the
+  SDC's limit instead.
+- Port-register skew passes at ss with 24 ps to spare (0.476 ns against
   0.5 ns), and the register clock-pin slew at tt with 7 ps (143 ps against
-  150 ps), so a change to the tree or the ECO may break either.
-- Inside the clock trees, 25 nets reach a pin with over 0.5 ns of slew at
-  ss, the worst 1.285 ns (`clknet_4_7__leaf_irc_clk`, routed round the
-  sample SRAMs to seven leaf buffers). It is within the 1.5 ns limit; the
-  register clock pins behind it are within 150 ps at tt.
-- The third ECO round judges its buffers on a lumped wire load in its own
-  session; only the sign-off extraction confirms them.
-- Eight mutants survive in sign-off's draw; three of them are caught by the
-  RTL assertions, which sign-off does not run, and the rest are argued in
-  the verification section of the specification.
-- The window rule picks a sidelobe window on about 0.25% of noise-free
-  bursts in model runs (specification, timing window).
+  150 ps), so a change to the tree may break either.
+- Inside the clock trees, nets reach a pin with over 0.5 ns of slew at ss,
+  the worst `clknet_4_7__leaf_irc_clk` (1.285 ns in run 10, routed round the
+  sample SRAMs to seven leaf buffers), which the ECO does not touch. It is
+  within the 1.5 ns limit; the register clock pins behind it are within
+  150 ps at tt.
+- The chains that took the new registers are longer (1,026 flops in the
+  longest, against 854 in release 1.1), which lengthens the scan shift.
+- Seven mutants survive in sign-off's draw, all survivors of release 1.1's
+  draw; three of them are caught by the RTL assertions, which sign-off does
+  not run, and the rest are argued in the verification section of the
+  specification. The new window logic has no survivor.
 - The locked limits plan 76,000 cells, twice the requirements' estimate of
-  about 38,000; the design has 51,058 after synthesis (specification,
+  about 38,000; the design has 52,400 after synthesis (specification,
   *Cells by unit*).
