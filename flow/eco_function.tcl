@@ -306,8 +306,12 @@ foreach group [pin_groups $flops [expr {100 * $dbu}] 14] {
 legalize
 
 # SCAN CHAINS
-# Each new register joins the chain of the nearest start register, right after it, in a path
-# that runs from that register through its new neighbours and back to the chain's next flop.
+# Each new register joins a chain right after its nearest register of that chain, in a path that
+# runs from there through its new neighbours and back to the chain's next flop. The clk chains
+# (every chain but 0, the pclk chain of flow/scan_stitch.tcl) must stay within one flop of each
+# other, so each takes its share of the new registers, and a register whose nearest chain is full
+# goes to the nearest chain that still has room. Stitching each register into the chain of the
+# estimator's registers nearest to it made chains of 853 to 1,026 flops in an earlier run.
 set chains {}
 set handle [open $start_dir/scan_chains.txt]
 foreach line [split [string trim [read $handle]] \n] {
@@ -315,6 +319,24 @@ foreach line [split [string trim [read $handle]] \n] {
     dict lappend chains $chain $name
 }
 close $handle
+set clk_chains [lsort -integer [lsearch -all -inline -not -exact [dict keys $chains] 0]]
+set total [llength $flops]
+foreach chain $clk_chains {
+    incr total [llength [dict get $chains $chain]]
+}
+set share [expr {$total / [llength $clk_chains]}]
+set extra [expr {$total % [llength $clk_chains]}]
+set room {}
+foreach chain [lsort -command {apply {{a b} {
+    expr {[llength [dict get $::chains $b]] - [llength [dict get $::chains $a]]}
+}}} $clk_chains] {
+    set target [expr {$share + ($extra > 0 ? 1 : 0)}]
+    incr extra -1
+    dict set room $chain [expr {$target - [llength [dict get $chains $chain]]}]
+    if {[dict get $room $chain] < 0} {
+        error "chain $chain is longer than its share of $target flops"
+    }
+}
 set position {}
 dict for {chain names} $chains {
     set index 0
@@ -324,10 +346,10 @@ dict for {chain names} $chains {
     }
 }
 set candidates {}
-dict for {name place} $position {
-    lassign $place chain index
-    if {[string match u_chest.* $name] && $index < [llength [dict get $chains $chain]] - 1} {
-        lappend candidates [list $name {*}[[find_inst $name] getLocation]]
+foreach chain $clk_chains {
+    set names [dict get $chains $chain]
+    foreach name [lrange $names 0 end-1] {
+        lappend candidates [list $name $chain {*}[[find_inst $name] getLocation]]
     }
 }
 set anchors {}
@@ -335,13 +357,19 @@ foreach flop $flops {
     lassign [$flop getLocation] x y
     set best ""
     foreach candidate $candidates {
-        lassign $candidate name other_x other_y
+        lassign $candidate name chain other_x other_y
+        if {[dict get $room $chain] <= 0} continue
         set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
         if {$best eq "" || $distance < $best_distance} {
             set best $name
+            set best_chain $chain
             set best_distance $distance
         }
     }
+    if {$best eq ""} {
+        error "no clk chain has room for [$flop getName]"
+    }
+    dict incr room $best_chain -1
     dict lappend anchors $best $flop
 }
 set inserted {}
