@@ -66,8 +66,10 @@ puts $eco_report [slack_line "$eco_input"]
 # PLACEMENT BEFORE THE ECO
 remove_fillers
 set before {}
+set before_orient {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    dict set before_orient [$inst getName] [$inst getOrient]
 }
 set touched_nets {}
 global_route -start_incremental
@@ -353,6 +355,25 @@ if {$eco_mode in {repair timing}} {
 # Unchanged cells are locked, so that detailed placement moves only what the ECO added, resized or
 # moved. A start cell of a functional ECO that was resized stays locked where it is, and takes its
 # old size back if the new one overlaps a neighbour in its row or a macro.
+# The resizer legalizes what it resizes, and in an earlier run it moved four start cells by up to
+# 3 um. Every start cell goes back to its place and orientation first, with its old size.
+set restored 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $held_start $name]} continue
+    lassign [dict get $before $name] location master
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne [dict get $before_orient $name]} {
+        if {[[$inst getMaster] getName] ne $master} {
+            $inst swapMaster [$db_handle findMaster $master]
+        }
+        $inst setOrient [dict get $before_orient $name]
+        $inst setLocation {*}$location
+        incr restored
+    }
+}
+if {[dict size $held_start]} {
+    puts $eco_report "start cells: $restored moved by the repairs and put back"
+}
 set resized_start {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
