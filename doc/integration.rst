@@ -104,8 +104,9 @@ scan_out[6]   clock to output   +1.320     +0.638     +0.431
   0.08 ns. Release 1.1 had no hold cell there, and the reason that these
   outputs came under the margin in the ECO was not found. The outputs keep
   3.1 ns of setup slack or more against their budgets at ss.
-- The ``scan_in`` and ``scan_out`` arcs of chains 2 to 4 move with their
-  new first and last flops (see *Scan*).
+- The ``scan_in`` and ``scan_out`` arcs move where the new registers
+  changed a chain's first or last flops or the repairs changed their paths
+  (see *Scan*).
 
 The comparison is ``make check-release-views``, and it also requires the
 abstract's pins to equal release 1.1's exactly.
@@ -243,11 +244,12 @@ Scan
   the chip needs no lockup latch at the block boundary. Each begins at its
   flop nearest its ``scan_in`` pin and ends at its flop nearest its
   ``scan_out`` pin.
-- Chain 0 holds the 366 ``pclk`` flops. Chains 1 to 7 hold the ``clk``
-  flops: 853, 1,026, 980, 864, 853, 853 and 854, 6,649 in all. Release 1.2
-  stitched its 311 new registers into the chains of their nearest
-  registers, so chains 2, 3 and 4 grew by 173, 127 and 11 and the longest
-  chain sets the shift time.
+- Chain 0 holds the 366 ``pclk`` flops. Chains 1 to 7 hold 897 or 898
+  ``clk`` flops each (898, 898, 898, 897, 897, 897 and 898), 6,649 in all.
+  Release 1.2 stitched its 311 new registers into the ``clk`` chains, 44 or
+  45 into each, each right after the nearest register of a chain that still
+  had room, so the chains stay within one flop of each other and the shift
+  takes 898 cycles (854 in release 1.1).
 - The tester must drive one clock into both ``clk`` and ``pclk``, with one
   phase. The shift constraints time the two ports as one clock at 20 MHz, and
   the block was closed that way.

@@ -153,5 +153,32 @@ The worst setup path at ss is now ``smp_write_address[0]`` to
 (+0.081 ns) is a scan path from a new register, ``u_chest.run_peak[25]`` to
 the SCD pin of ``u_ingress.entry1[52]``.
 
-Not run on this build: the own checks' bad inputs, the clock report and the
-RTL assertions; they run in run 12.
+Not run on this build: the floorplan check, the own checks' bad inputs,
+the clock report and the RTL assertions.
+
+The first clean release run, of commit ea73886, was stopped after its
+floorplan check failed on the final layout::
+
+    note: scan chains [366, 853, 1026, 980, 864, 853, 853, 854]
+    FAIL clk chains are not balanced: [853, 1026, 980, 864, 853, 853, 854]
+
+The specification keeps the ``clk`` chains within one flop of each other,
+and stitching each new register after the nearest register of the
+estimator had put them all into chains 2 to 4. Commit c2f1cc0 gives each
+``clk`` chain its share (44 or 45) of the new registers, each after the
+nearest register of a chain that still has room; in the working build the
+chains came out at 898, 898, 898, 897, 897, 897 and 898 flops, and the
+floorplan check and the scan shift of the final netlist passed.
+
+The longer scan connections gave the repair round more to do (22 start cells
+resized, 114 edits), and ``signoff run --only
+frozen,slack,clocks,electrical,structure,equiv`` on that working build failed
+the frozen check alone::
+
+    fail placement: 4 changes: _55574_ (was 75.9 1142.4 MX, is 76.82 1139.68 R0), _66810_ (was 55.2 2306.56 MX, is 55.2 2303.84 R0), _82818_ (was 92.92 1142.4 MX, is 96.14 1142.4 MX), u_chest.history[0][21]$_SDFFCE_PN0P_ (was 77.28 1142.4 MX, is 75.9 1142.4 MX)
+
+The resizer legalizes the cells that it resizes, and so moved these four.
+The clean run of commit c2f1cc0 was stopped in its release 1.1 build, and
+commit 86a0d3d puts every start cell that a repair moved back to its place
+and orientation, with its old size, before the round legalizes its own
+cells. Run 12 is the clean release run of that commit.

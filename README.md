@@ -180,8 +180,10 @@ Sign-off has no open item. What remains, with its reason:
   sample SRAMs to seven leaf buffers), which the ECO does not touch. It is
   within the 1.5 ns limit; the register clock pins behind it are within
   150 ps at tt.
-- The chains that took the new registers are longer (1,026 flops in the
-  longest, against 854 in release 1.1), which lengthens the scan shift.
+- Each clk chain took 44 or 45 of the new registers, so the scan shift is
+  898 cycles (854 in release 1.1), and some scan connections run from a
+  new register beside the estimator to a chain whose nearest register is
+  far from it.
 - Seven mutants survive in sign-off's draw, all survivors of release 1.1's
   draw; three of them are caught by the RTL assertions, which sign-off does
   not run, and the rest are argued in the verification section of the
