@@ -10,12 +10,14 @@ with a timing offset and an SNR code to the channel decoder. It is built for
 sky130hd at 78 MHz on the fab's approved cell list, with six SRAM macros.
 
 **Status: release 1.2 candidate.** The window-rule change is made as a
-functional ECO on the release 1.1 layout (commit ea73886), and run 11, the
-sign-off of that ECO in the working build, passed every check but the figure
-record, which a changed design must renew. The clean release run of that
-commit (`make signoff` with `SIGNOFF_FLAGS="--release --record"`, run 12) has
-not finished; release 1.1 (commit 9ac135e, run 10) is the signed-off
-release until it has. Release 1.2 changes the channel estimator's window
+functional ECO on the release 1.1 layout. Run 11, the sign-off of that ECO
+at commit ea73886 in the working build, passed every check but the figure
+record, which a changed design must renew; two fixes followed it (the scan
+chains kept balanced, commit c2f1cc0, and start cells that a repair moved put
+back, commit 86a0d3d). The clean release run of commit 86a0d3d (`make
+signoff` with `SIGNOFF_FLAGS="--release --record"`, run 12) has not finished;
+release 1.1 (commit 9ac135e, run 10) is the signed-off release until it has.
+Release 1.2 changes the channel estimator's window
 rule, which picked a window of training-code sidelobes on 0.25% of
 noise-free bursts (12.3% at C/I 3 dB) in release 1.1. Sign-off's frozen check
 holds the pins, pin order, outline, placement and clock tree of release 1.1
