@@ -496,9 +496,14 @@ for {set round 1} {$round <= 2} {incr round} {
             $net setDoNotTouch 0
         }
     }
+    # The antenna repair legalizes its diodes itself, so every cell is locked while it runs (an
+    # earlier run moved four start cells by up to 3 um there).
     set existing {}
     foreach inst [$block getInsts] {
         dict set existing [$inst getName] 1
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
     }
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30
     foreach net $held_nets {

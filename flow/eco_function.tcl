@@ -472,7 +472,12 @@ for {set round 1} {$round <= 2} {incr round} {
     foreach inst [$block getInsts] {
         dict set existing [$inst getName] 1
     }
+    # The antenna repair legalizes its diodes itself, so the start cells are locked while it runs.
+    set locked [lock_start]
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
     foreach net $held_nets {
         $net setDoNotTouch 1
     }
