@@ -177,8 +177,12 @@ the frozen check alone::
 
     fail placement: 4 changes: _55574_ (was 75.9 1142.4 MX, is 76.82 1139.68 R0), _66810_ (was 55.2 2306.56 MX, is 55.2 2303.84 R0), _82818_ (was 92.92 1142.4 MX, is 96.14 1142.4 MX), u_chest.history[0][21]$_SDFFCE_PN0P_ (was 77.28 1142.4 MX, is 75.9 1142.4 MX)
 
-The resizer legalizes the cells that it resizes, and so moved these four.
-The clean run of commit c2f1cc0 was stopped in its release 1.1 build, and
-commit 86a0d3d puts every start cell that a repair moved back to its place
-and orientation, with its old size, before the round legalizes its own
-cells. Run 12 is the clean release run of that commit.
+The clean run of commit c2f1cc0 was stopped in its release 1.1 build.
+Commit 86a0d3d first put every start cell that a repair had moved back to
+its place before the round legalizes its own cells, but the rerun of the
+repair round reported none moved by the repairs, and the four cells were
+still moved in its output: the antenna repair at the end of the round, which
+legalizes its diodes itself, had moved them while they were unlocked. The
+clean run of 86a0d3d was stopped too, and commit 8e2019b locks every cell
+while the antenna repair runs, in the repair rounds and in the functional
+stage. Run 12 is the clean release run of that commit.

@@ -12,10 +12,11 @@ sky130hd at 78 MHz on the fab's approved cell list, with six SRAM macros.
 **Status: release 1.2 candidate.** The window-rule change is made as a
 functional ECO on the release 1.1 layout. Run 11, the sign-off of that ECO
 at commit ea73886 in the working build, passed every check but the figure
-record, which a changed design must renew; two fixes followed it (the scan
-chains kept balanced, commit c2f1cc0, and start cells that a repair moved put
-back, commit 86a0d3d). The clean release run of commit 86a0d3d (`make
-signoff` with `SIGNOFF_FLAGS="--release --record"`, run 12) has not finished;
+record, which a changed design must renew; fixes followed it (the scan
+chains kept balanced, commit c2f1cc0; start cells held in place through the
+repairs and the antenna repair, commits 86a0d3d and 8e2019b). The clean
+release run of commit 8e2019b (`make signoff` with
+`SIGNOFF_FLAGS="--release --record"`, run 12) has not finished;
 release 1.1 (commit 9ac135e, run 10) is the signed-off release until it has.
 Release 1.2 changes the channel estimator's window
 rule, which picked a window of training-code sidelobes on 0.25% of
