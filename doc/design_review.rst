@@ -226,5 +226,5 @@ commit 9ac135e that ends in SIGNOFF PASS (see the runs table).
        14 held to the true timing, bit-exact against the model on RTL,
        synthesized and final netlists; the model's calibration and noise-free
        test
-     - passes (run 11); 0.04% of noise-free bursts at the ends of the offset
+     - passes (run 12); 0.04% of noise-free bursts at the ends of the offset
        range remain, listed in the specification

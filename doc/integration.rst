@@ -48,65 +48,229 @@ there). The figures are 1.2 less 1.1, the largest change over the table.
 ================  ================  =========  =========  =========
 Port              Arc               ss (ns)    tt (ns)    ff (ns)
 ================  ================  =========  =========  =========
-rx_carrier[0]     hold              -0.023     within     within
-rx_carrier[0]     setup             +0.035     within     within
-rx_carrier[2]     hold              +0.030     within     within
-rx_carrier[2]     setup             -0.026     within     within
-rx_carrier[3]     hold              +0.021     within     within
-rx_ready      clock to output   +0.057     +0.025     within
-rx_slot[1]    hold              +0.021     within     within
-rx_slot[2]    hold              +0.026     within     within
-rx_slot[2]    setup             -0.021     within     within
-rx_tsc[0]     hold              +0.026     within     within
-rx_tsc[2]     hold              +0.030     within     within
-rx_tsc[2]     setup             -0.026     within     within
-rx_valid      setup             +0.039     +0.025     within
-sb_carrier[0]     clock to output   +1.280     +0.614     +0.412
-sb_snr[0]     clock to output   -0.023     within     within
-sb_snr[6]     clock to output   -0.034     within     within
-sb_soft[15]   clock to output   -0.052     -0.022     within
-sb_soft[1]    clock to output   -0.029     within     within
-sb_soft[29]   clock to output   +1.259     +0.599     +0.402
-sb_soft[31]   clock to output   +1.300     +0.622     +0.411
-sb_soft[32]   clock to output   +1.267     +0.606     +0.408
-sb_soft[34]   clock to output   +1.276     +0.611     +0.412
-sb_soft[35]   clock to output   +1.219     +0.586     +0.391
-sb_soft[36]   clock to output   +1.400     +0.660     +0.448
-sb_soft[37]   clock to output   +1.248     +0.596     +0.398
-sb_soft[38]   clock to output   +1.243     +0.597     +0.402
-sb_soft[39]   clock to output   +1.304     +0.622     +0.422
-sb_soft[40]   clock to output   +1.279     +0.614     +0.411
-sb_soft[42]   clock to output   +1.306     +0.629     +0.419
-sb_soft[43]   clock to output   +1.276     +0.609     +0.411
-sb_soft[46]   clock to output   +1.254     +0.601     +0.405
-sb_soft[47]   clock to output   +1.330     +0.645     +0.439
-scan_in[2]    hold              +0.251     +0.143     +0.090
-scan_in[2]    setup             -0.227     -0.129     -0.081
-scan_in[3]    hold              -0.561     -0.238     -0.173
-scan_in[3]    setup             +0.726     +0.320     +0.228
-scan_in[4]    hold              +0.535     +0.293     +0.187
-scan_in[4]    setup             -0.485     -0.266     -0.170
-scan_out[1]   clock to output   +0.033     within     within
-scan_out[2]   clock to output   +0.582     +0.319     +0.202
-scan_out[3]   clock to output   +0.527     +0.289     +0.184
-scan_out[4]   clock to output   +0.036     within     within
-scan_out[6]   clock to output   +1.320     +0.638     +0.431
+clk               max_clock_tree_path/positive_unate  +0.037     +0.021     within
+rst_n             setup             -0.033     within     within
+rx_carrier[0]     setup             +0.024     within     within
+rx_carrier[1]     hold              +0.034     within     within
+rx_carrier[1]     setup             -0.029     within     within
+rx_carrier[2]     hold              +0.041     +0.023     within
+rx_carrier[2]     setup             -0.035     within     within
+rx_carrier[3]     hold              +0.036     +0.020     within
+rx_carrier[3]     setup             -0.031     within     within
+rx_carrier[4]     hold              +0.030     within     within
+rx_carrier[4]     setup             -0.021     within     within
+rx_i0[0]          hold              +0.027     within     within
+rx_i0[0]          setup             -0.024     within     within
+rx_i0[10]         hold              +0.027     within     within
+rx_i0[10]         setup             -0.024     within     within
+rx_i0[11]         hold              +0.027     within     within
+rx_i0[11]         setup             -0.024     within     within
+rx_i0[1]          hold              +0.025     within     within
+rx_i0[1]          setup             -0.022     within     within
+rx_i0[2]          hold              +0.027     within     within
+rx_i0[2]          setup             -0.024     within     within
+rx_i0[3]          hold              +0.027     within     within
+rx_i0[3]          setup             -0.024     within     within
+rx_i0[4]          hold              +0.027     within     within
+rx_i0[4]          setup             -0.024     within     within
+rx_i0[5]          hold              +0.026     within     within
+rx_i0[5]          setup             -0.024     within     within
+rx_i0[6]          hold              +0.026     within     within
+rx_i0[6]          setup             -0.022     within     within
+rx_i0[7]          hold              +0.026     within     within
+rx_i0[7]          setup             -0.024     within     within
+rx_i0[8]          hold              +0.026     within     within
+rx_i0[8]          setup             -0.024     within     within
+rx_i0[9]          hold              +0.027     within     within
+rx_i0[9]          setup             -0.024     within     within
+rx_i1[0]          hold              +0.027     within     within
+rx_i1[0]          setup             -0.024     within     within
+rx_i1[10]         hold              +0.027     within     within
+rx_i1[10]         setup             -0.024     within     within
+rx_i1[11]         hold              +0.027     within     within
+rx_i1[11]         setup             -0.024     within     within
+rx_i1[1]          hold              +0.027     within     within
+rx_i1[1]          setup             -0.024     within     within
+rx_i1[2]          hold              +0.027     within     within
+rx_i1[2]          setup             -0.024     within     within
+rx_i1[3]          hold              +0.027     within     within
+rx_i1[3]          setup             -0.024     within     within
+rx_i1[4]          hold              +0.027     within     within
+rx_i1[4]          setup             -0.024     within     within
+rx_i1[5]          hold              +0.027     within     within
+rx_i1[5]          setup             -0.024     within     within
+rx_i1[6]          hold              +0.027     within     within
+rx_i1[6]          setup             -0.024     within     within
+rx_i1[7]          hold              +0.027     within     within
+rx_i1[7]          setup             -0.024     within     within
+rx_i1[8]          hold              +0.026     within     within
+rx_i1[9]          hold              +0.027     within     within
+rx_i1[9]          setup             -0.024     within     within
+rx_q0[0]          hold              +0.026     within     within
+rx_q0[0]          setup             -0.024     within     within
+rx_q0[10]         hold              +0.027     within     within
+rx_q0[10]         setup             -0.024     within     within
+rx_q0[11]         hold              +0.027     within     within
+rx_q0[11]         setup             -0.024     within     within
+rx_q0[1]          hold              +0.028     within     within
+rx_q0[1]          setup             -0.024     within     within
+rx_q0[2]          hold              +0.027     within     within
+rx_q0[2]          setup             -0.024     within     within
+rx_q0[3]          hold              +0.027     within     within
+rx_q0[3]          setup             -0.024     within     within
+rx_q0[4]          hold              +0.027     within     within
+rx_q0[4]          setup             -0.024     within     within
+rx_q0[5]          hold              +0.026     within     within
+rx_q0[5]          setup             -0.023     within     within
+rx_q0[6]          hold              +0.027     within     within
+rx_q0[6]          setup             -0.024     within     within
+rx_q0[7]          hold              +0.027     within     within
+rx_q0[7]          setup             -0.024     within     within
+rx_q0[8]          hold              +0.027     within     within
+rx_q0[8]          setup             -0.024     within     within
+rx_q0[9]          hold              +0.027     within     within
+rx_q0[9]          setup             -0.024     within     within
+rx_q1[0]          hold              +0.027     within     within
+rx_q1[0]          setup             -0.024     within     within
+rx_q1[10]         hold              +0.029     within     within
+rx_q1[10]         setup             -0.026     within     within
+rx_q1[11]         hold              +0.025     within     within
+rx_q1[11]         setup             -0.022     within     within
+rx_q1[1]          hold              +0.024     within     within
+rx_q1[1]          setup             -0.024     within     within
+rx_q1[2]          hold              +0.023     within     within
+rx_q1[2]          setup             -0.020     within     within
+rx_q1[3]          hold              +0.027     within     within
+rx_q1[3]          setup             -0.025     within     within
+rx_q1[4]          hold              +0.031     within     within
+rx_q1[4]          setup             -0.023     within     within
+rx_q1[5]          hold              +0.027     within     within
+rx_q1[5]          setup             -0.024     within     within
+rx_q1[6]          hold              +0.026     within     within
+rx_q1[6]          setup             -0.023     within     within
+rx_q1[7]          hold              +0.027     within     within
+rx_q1[7]          setup             -0.025     within     within
+rx_q1[8]          hold              +0.026     within     within
+rx_q1[8]          setup             -0.024     within     within
+rx_q1[9]          hold              +0.021     within     within
+rx_ready          clock to output   +0.099     +0.045     +0.025
+rx_slot[0]        hold              +0.027     within     within
+rx_slot[0]        setup             -0.022     within     within
+rx_slot[1]        hold              +0.034     within     within
+rx_slot[1]        setup             -0.028     within     within
+rx_slot[2]        hold              +0.040     +0.022     within
+rx_slot[2]        setup             -0.034     within     within
+rx_tsc[0]         hold              +0.039     +0.022     within
+rx_tsc[0]         setup             -0.031     within     within
+rx_tsc[1]         hold              +0.035     within     within
+rx_tsc[1]         setup             -0.027     within     within
+rx_tsc[2]         hold              +0.043     +0.024     within
+rx_tsc[2]         setup             -0.037     -0.021     within
+rx_valid          setup             +0.073     +0.055     +0.025
+sb_carrier[0]     clock to output   +0.042     +0.024     within
+sb_carrier[1]     clock to output   +0.025     within     within
+sb_carrier[2]     clock to output   +0.026     within     within
+sb_carrier[3]     clock to output   +0.024     within     within
+sb_carrier[4]     clock to output   +0.025     within     within
+sb_first          clock to output   -0.443     -0.199     -0.107
+sb_last           clock to output   +0.099     +0.044     +0.026
+sb_ready          setup             +0.036     within     within
+sb_slot[0]        clock to output   +0.025     within     within
+sb_slot[1]        clock to output   +0.265     +0.130     +0.072
+sb_slot[2]        clock to output   +0.059     +0.031     within
+sb_snr[0]         clock to output   +0.022     within     within
+sb_snr[1]         clock to output   +0.040     +0.022     within
+sb_snr[2]         clock to output   +0.063     +0.038     +0.023
+sb_snr[3]         clock to output   +0.036     within     within
+sb_snr[4]         clock to output   +0.066     +0.034     within
+sb_snr[5]         clock to output   +0.082     +0.056     +0.033
+sb_snr[6]         clock to output   +0.068     +0.029     within
+sb_snr[7]         clock to output   +0.081     +0.042     +0.025
+sb_soft[0]        clock to output   +0.076     +0.054     +0.033
+sb_soft[10]       clock to output   +0.036     within     within
+sb_soft[11]       clock to output   +0.031     within     within
+sb_soft[12]       clock to output   +0.040     +0.021     within
+sb_soft[13]       clock to output   +0.055     +0.030     within
+sb_soft[14]       clock to output   +0.027     within     within
+sb_soft[16]       clock to output   +0.089     +0.043     +0.025
+sb_soft[17]       clock to output   +0.100     +0.044     +0.027
+sb_soft[18]       clock to output   +0.042     +0.021     within
+sb_soft[19]       clock to output   +0.093     +0.049     +0.028
+sb_soft[1]        clock to output   +0.042     +0.021     within
+sb_soft[20]       clock to output   +0.026     within     within
+sb_soft[21]       clock to output   +0.031     within     within
+sb_soft[22]       clock to output   +0.032     within     within
+sb_soft[23]       clock to output   +0.029     within     within
+sb_soft[24]       clock to output   +0.055     +0.031     within
+sb_soft[25]       clock to output   +0.032     within     within
+sb_soft[26]       clock to output   +0.028     within     within
+sb_soft[27]       clock to output   +0.034     within     within
+sb_soft[28]       clock to output   +0.033     within     within
+sb_soft[29]       clock to output   +1.295     +0.621     +0.417
+sb_soft[2]        clock to output   +0.072     +0.039     +0.022
+sb_soft[30]       clock to output   +0.067     +0.041     +0.024
+sb_soft[31]       clock to output   +1.346     +0.646     +0.427
+sb_soft[32]       clock to output   +1.303     +0.624     +0.419
+sb_soft[33]       clock to output   +0.028     within     within
+sb_soft[34]       clock to output   +1.308     +0.625     +0.419
+sb_soft[35]       clock to output   +1.252     +0.603     +0.402
+sb_soft[36]       clock to output   +1.438     +0.682     +0.462
+sb_soft[37]       clock to output   +1.293     +0.619     +0.414
+sb_soft[38]       clock to output   +1.298     +0.622     +0.419
+sb_soft[39]       clock to output   +1.351     +0.650     +0.440
+sb_soft[3]        clock to output   +0.025     within     within
+sb_soft[40]       clock to output   +1.285     +0.616     +0.409
+sb_soft[41]       clock to output   +0.030     within     within
+sb_soft[42]       clock to output   +1.339     +0.646     +0.429
+sb_soft[43]       clock to output   +1.315     +0.629     +0.423
+sb_soft[44]       clock to output   +0.031     within     within
+sb_soft[45]       clock to output   +0.031     within     within
+sb_soft[46]       clock to output   +1.293     +0.620     +0.416
+sb_soft[47]       clock to output   +1.377     +0.674     +0.456
+sb_soft[4]        clock to output   +0.042     +0.022     within
+sb_soft[5]        clock to output   +0.045     +0.029     within
+sb_soft[6]        clock to output   -0.289     -0.132     -0.067
+sb_soft[7]        clock to output   +0.063     +0.035     +0.021
+sb_soft[8]        clock to output   +0.025     within     within
+sb_soft[9]        clock to output   +0.095     +0.059     +0.034
+sb_timing[0]      clock to output   +0.039     +0.022     within
+sb_timing[1]      clock to output   +0.077     +0.043     +0.026
+sb_timing[2]      clock to output   +0.077     +0.038     within
+sb_timing[3]      clock to output   +0.037     +0.021     within
+sb_valid          clock to output   +0.048     +0.024     within
+scan_in[2]        hold              +0.251     +0.138     +0.089
+scan_in[2]        setup             -0.217     -0.120     -0.078
+scan_in[3]        hold              +0.509     +0.276     +0.177
+scan_in[3]        setup             -0.459     -0.249     -0.159
+scan_in[4]        hold              +0.468     +0.253     +0.162
+scan_in[4]        setup             -0.415     -0.224     -0.144
+scan_in[5]        hold              +0.027     within     within
+scan_in[5]        setup             -0.023     within     within
+scan_in[6]        hold              +0.030     within     within
+scan_in[6]        setup             -0.027     within     within
+scan_in[7]        hold              +0.029     within     within
+scan_in[7]        setup             -0.026     within     within
+scan_out[1]       clock to output   +0.137     +0.076     +0.042
+scan_out[2]       clock to output   +0.614     +0.334     +0.210
+scan_out[3]       clock to output   +0.505     +0.275     +0.177
+scan_out[4]       clock to output   +0.049     +0.023     within
+scan_out[5]       clock to output   +0.042     +0.021     within
+scan_out[6]       clock to output   +1.346     +0.652     +0.439
+scan_out[7]       clock to output   +0.026     within     within
 ================  ================  =========  =========  =========
 
-- The setup and hold arcs of the router inputs and ``rx_ready`` move by 21 to
-  57 ps at ss. These paths were not traced. The likely cause is the load of
-  the new leaf buffers on the estimator's branch of the ``clk`` tree, which
-  shares its upper levels with the ingress.
-- Fifteen ``sb_soft`` bits, ``sb_carrier[0]`` and ``scan_out[6]`` leave 1.22
-  to 1.40 ns later at ss (0.39 to 0.45 ns at ff). The last repair round of
-  the ECO put a hold cell (``dlygate4sd3_1``) between each of these output
-  registers and its port buffer, while repairing hold with a margin of
-  0.08 ns. Release 1.1 had no hold cell there, and the reason that these
-  outputs came under the margin in the ECO was not found. The outputs keep
-  3.1 ns of setup slack or more against their budgets at ss.
-- The ``scan_in`` and ``scan_out`` arcs move where the new registers
-  changed a chain's first or last flops or the repairs changed their paths
-  (see *Scan*).
+- The router inputs move by 20 to 73 ps at ss, and the outputs
+  without a new delay cell by up to 443 ps. These paths were not traced one by
+  one.
+- 14 ``sb_soft`` bits leave 1.25 to 1.44 ns later at ss
+  (0.40 to 0.46 ns at ff). In the final netlist, 15 outputs have a delay cell
+  between their register and their port buffer that release 1.1 lacks:
+  ``sb_soft[29]``, ``sb_soft[31]``, ``sb_soft[32]``, ``sb_soft[34]``, ``sb_soft[35]``, ``sb_soft[36]``, ``sb_soft[37]``, ``sb_soft[38]``, ``sb_soft[39]``, ``sb_soft[40]``, ``sb_soft[42]``, ``sb_soft[43]``, ``sb_soft[46]``, ``sb_soft[47]``, ``scan_out[6]``. The ECO's repair rounds put them there while repairing
+  hold with a margin of 0.08 ns; why these outputs came under the margin in
+  the ECO was not found. Sign-off's output setup checks pass at every corner.
+- The ``scan_in`` and ``scan_out`` arcs move where the new registers changed a
+  chain's first or last flops or the repairs changed their paths
+  (``scan_in[2]``, ``scan_in[3]``, ``scan_in[4]``, ``scan_out[1]``, ``scan_out[2]``, ``scan_out[3]``, ``scan_out[6]`` by more than 0.1 ns, see *Scan*).
 
 The comparison is ``make check-release-views``, and it also requires the
 abstract's pins to equal release 1.1's exactly.
@@ -146,6 +310,11 @@ pclk     ss_100C_1v60    5.050 ns   5.114 ns   5.136 ns   0.087 ns    366
 pclk     tt_025C_1v80    2.821 ns   2.858 ns   2.870 ns   0.049 ns    366
 pclk     ff_n40C_1v95    1.904 ns   1.928 ns   1.936 ns   0.032 ns    366
 =======  ==============  =========  =========  =========  ==========  =========
+
+The table is release 1.1's and was not renewed for release 1.2. In run 12
+(release 1.2) sign-off puts the port registers within 0.481 ns of the mean at
+ss, 0.271 ns at tt and 0.170 ns at ff, and the slowest register clock pin at
+143 ps of slew at tt.
 
 The latest ``clk`` registers are the write-data registers of ``u_sta0``. The
 port registers lie within 0.491 ns of the mean at ss, 0.275 ns at tt and

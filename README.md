@@ -9,15 +9,14 @@ with per-survivor feedback of the fifth tap, and sends 116 six-bit soft bits
 with a timing offset and an SNR code to the channel decoder. It is built for
 sky130hd at 78 MHz on the fab's approved cell list, with six SRAM macros.
 
-**Status: release 1.2 candidate.** The window-rule change is made as a
-functional ECO on the release 1.1 layout. Run 11, the sign-off of that ECO
-at commit ea73886 in the working build, passed every check but the figure
-record, which a changed design must renew; fixes followed it (the scan
-chains kept balanced, commit c2f1cc0; start cells held in place through the
-repairs and the antenna repair, commits 86a0d3d and 8e2019b). The clean
-release run of commit 8e2019b (`make signoff` with
-`SIGNOFF_FLAGS="--release --record"`, run 12) has not finished;
-release 1.1 (commit 9ac135e, run 10) is the signed-off release until it has.
+**Status: release 1.2, signed off.** Release 1.2 is commit 8e2019b. Run 12
+is its `make signoff` on a clean clone (empty `build/` and `HOME`): every
+stage, own check, bad input, hand-off check and the comparison with release
+1.1's views passed, but the sign-off step stopped at once, because the tool
+refuses `--record` together with `--release` ("write it in a run of your
+own"), so `make` exited 2. On that build, `signoff run --record`
+then renewed `runs/signoff.csv`, and `signoff run --release` ended in
+`SIGNOFF PASS hull_eq: 31 passed; not applicable: rebuilt, levels, faults`, with no item pending. Release 1.1 is commit 9ac135e (run 10).
 Release 1.2 changes the channel estimator's window
 rule, which picked a window of training-code sidelobes on 0.25% of
 noise-free bursts (12.3% at C/I 3 dB) in release 1.1. Sign-off's frozen check
@@ -26,7 +25,7 @@ holds the pins, pin order, outline, placement and clock tree of release 1.1
 signed off, and the RTL was frozen at commit fe64e54 before the window-rule
 change (commit e495e20).
 
-<img src="runs/r11_functional_eco.png" width="240" alt="routed hull_eq with the ECO's cells in magenta, west of the SRAMs beside the estimator's logic">
+<img src="runs/r12_release_1_2.png" width="240" alt="routed hull_eq with the ECO's cells in magenta, west of the SRAMs beside the estimator's logic">
 
 ## Release 1.2
 
@@ -41,13 +40,12 @@ interval grows from 1,353 to 1,363 cycles, and the change adds 311 registers.
 The ECO removes the 465 cells of release 1.1 in front of the changed
 registers and adds 1,742 (311 registers), placed with every release 1.1 cell
 locked; two repair rounds follow. Sign-off's frozen check, against the
-release 1.1 database, counts 1,827 cells added, 465 removed, 6 resized, none
-moved and 2,813 nets rerouted (run 11). The LEF abstract's pins equal release
+release 1.1 database, counts 1,868 cells added, 465 removed, 13 resized, 0
+moved and 3,111 nets rerouted (run 12). The LEF abstract's pins equal release
 1.1's. The top must take the new GDS, netlists, SPEF, Liberty views and SDC,
 run its timing, DRC, LVS and scan patterns again, and note the port arcs that
-moved, which the integration notes list: among them 15 `sb_soft` bits,
-`sb_carrier[0]` and `scan_out[6]` leave 1.2 to 1.4 ns later at ss behind new
-hold cells.
+moved, which the integration notes list: among them 14 `sb_soft` bits
+leave 1.3 to 1.4 ns later at ss behind new delay cells.
 
 `make signoff` builds release 1.1 first, from its commit, into
 `build/release_1_1` (`make start` does only that), and then the ECO. To build
@@ -55,35 +53,35 @@ release 1.1 alone, check out commit 9ac135e and run `make signoff` there.
 
 ## Targets and measured results
 
-Layout figures are from run 11 (the sign-off of commit ea73886's ECO in the
-working build), sign-off unless the column says otherwise. Release
+Layout figures are from run 12 (`make signoff` of release 1.2 on a clean
+clone of commit 8e2019b), sign-off unless the column says otherwise. Release
 1.1's figure (run 10) is given where the ECO changed it.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | 12.82 ns, setup slack >= 0 | +0.779 ns (func); shift (50 ns) +0.746 ns (1.1: +0.879, +0.865) | sign-off |
-| Hold at ff, 1.95 V, -40 C, 50 ps | >= 0 | +0.081 ns (func and shift); +0.275 ns at ss, +0.111 ns at tt (1.1: +0.080 ff) | sign-off |
-| Port registers about the mean clock arrival | 0.5 ns (func), 1.5 ns (shift), every corner | 0.476 ns func at ss, 24 ps to spare (1.1: 0.491, 9 ps); 0.269 tt, 0.170 ff; 1.310 ns shift at ss | sign-off |
-| Register clock-pin slew at tt | <= 150 ps | 143 ps, 7 ps to spare as in 1.1; none of 6,649 pins over | sign-off |
+| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | 12.82 ns, setup slack >= 0 | +0.721 ns (func); shift (50 ns) +0.735 ns (1.1: +0.879, +0.865) | sign-off |
+| Hold at ff, 1.95 V, -40 C, 50 ps | >= 0 | +0.078 ns (func and shift); +0.210 ns at ss, +0.110 ns at tt (1.1: +0.080 ff) | sign-off |
+| Port registers about the mean clock arrival | 0.5 ns (func), 1.5 ns (shift), every corner | 0.481 ns func at ss, 19 ps to spare (1.1: 0.491, 9 ps); 0.271 tt, 0.170 ff; 1.317 ns shift at ss | sign-off |
+| Register clock-pin slew at tt | <= 150 ps | 143 ps, 7 ps to spare (1.1: 143 ps); none of 6,649 pins over | sign-off |
 | Slew and capacitance limits | met | met: no pin over at any corner (SRAM address and mask pins held to the SDC, see Open items) | sign-off |
 | Clock-domain crossings, both modes | every crossing listed and structured | pass, 11 of 11 items | sign-off |
-| Frozen against release 1.1 | pins, pin order, outline, placement, clock tree kept | pass; 1,827 cells added, 465 removed, 6 resized, 0 moved, 2,813 nets rerouted | sign-off frozen |
+| Frozen against release 1.1 | pins, pin order, outline, placement, clock tree kept | pass; 1,868 cells added, 465 removed, 13 resized, 0 moved, 3,111 nets rerouted | sign-off frozen |
 | Burst interval, sustained | <= 1,600 cycles | 1,363 cycles at BMU_COUNT 4 (1.1: 1,353) | testbench workload |
 | Front-end time | <= 900 cycles | 741 cycles on 600 bursts (1.1: 731) | front-end unit bench (`tb/unit/front/run.sh`), commit e495e20 |
 | Size | about 38,000 cells (estimate); the specification's limit 76,000 | 52,400 standard cells after synthesis of the release 1.2 RTL (1.1: 51,058; by unit in the specification, *Cells by unit*) | sign-off size, `scripts/size/unit_cells.py` |
-| Outline | 1.5:1, west edge long, die area 4.820 to 4.845 mm² | 1795.8 x 2693.8 um, 4.838 mm², 46.7% utilization, 628,964 um² of cells | sign-off goals |
+| Outline | 1.5:1, west edge long, die area 4.820 to 4.845 mm² | 1795.8 x 2693.8 um, 4.838 mm², 46.7% utilization, 630,178 um² of cells | sign-off goals |
 | Static IR drop, 5 mW per SRAM | <= 3% per rail | 0.044% | sign-off |
 | Power on the workload, tt | reported | 91.3 mW, 53.3 mW of it the six macros (estimate) | sign-off |
 | DRC, LVS and antennas on the GDS | clean | clean | sign-off |
 | Equivalence, RTL and gate-level simulation | pass | pass | sign-off equiv, rtl, gatesim |
 | Removed cells in any netlist, the GDS or a hand-off view | none | none | `scripts/cells/check_cells.py`, hand-off check |
 | Pin order, pin sides, SRAM pin drivers | as the specification | pass on the routed layout | `scripts/floorplan/check_floorplan.py` |
-| Scan chains on the final netlist | every chain shifts | 8 chains, 6,649 flops; pass on the netlist of the ECO's first stage (run 11) | `scripts/scan/run_scan.py` |
+| Scan chains on the final netlist | every chain shifts | 8 chains, 6,649 flops, pass | `scripts/scan/run_scan.py` |
 | Testbench | every soft bit and field equal to the model | 11 runs pass on RTL, synthesized and final netlists | sign-off bench and gatesim |
 | Coverage | 90% of lines and branches | 99.85% lines, 99.31% branches | sign-off coverage |
 | Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 16 of 20; the RTL assertions catch three more | sign-off mutants, `make check-rtl-asserts` |
 | Hand-off views | built from the final layout and checked | pass, port timing of the Liberty views within 20 ps of the layout | `make handoff` |
-| Hand-off views against release 1.1 | abstract pins equal; moved port arcs listed | pins equal; 43 port arcs moved by more than 20 ps at one corner or more, listed in the integration notes | `make check-release-views` |
+| Hand-off views against release 1.1 | abstract pins equal; moved port arcs listed | pins equal; 209 port arcs moved by more than 20 ps at one corner or more, listed in the integration notes | `make check-release-views` |
 
 ## Building and the hand-off views
 
@@ -112,8 +110,10 @@ list, floorplan, scan shift on the final netlist, four-state simulation, RTL
 assertions, clock-tree report per mode and corner), the hand-off views with
 their check, the comparison of the views with release 1.1's (both releases'
 views are built), and each own check's bad input. It fails if any part
-fails. A release run adds `SIGNOFF_FLAGS="--release --record"`, which
-applies the release bars and renews `runs/signoff.csv`.
+fails. The sign-off compares its figures with `runs/signoff.csv`; the tool
+renews that record only in a run of its own (`SIGNOFF_FLAGS=--record`, or
+`signoff run signoff/hull_eq.toml --record` on a built tree), and a release
+run then gives `SIGNOFF_FLAGS=--release`, which applies the release bars.
 
 The hand-off views alone, once the layout exists:
 
@@ -155,11 +155,11 @@ sky130A PDK with sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
 
 Sign-off has no open item. What remains, with its reason:
 
-- The last ECO round put hold cells on 15 `sb_soft` outputs, `sb_carrier[0]`
-  and `scan_out[6]`, whose clock-to-output grew by 1.22 to 1.40 ns at ss
-  against release 1.1 (they keep 3.1 ns of setup slack or more). The round
-  repairs hold with a 0.08 ns margin; why these outputs came under it in the
-  ECO, when release 1.1 had no hold cell there, was not found.
+- The ECO's repair rounds put delay cells between 15 output registers and
+  their port buffers (`sb_soft[29]`, `sb_soft[31]`, `sb_soft[32]`, `sb_soft[34]`, `sb_soft[35]`, `sb_soft[36]`, `sb_soft[37]`, `sb_soft[38]`, `sb_soft[39]`, `sb_soft[40]`, `sb_soft[42]`, `sb_soft[43]`, `sb_soft[46]`, `sb_soft[47]`, `scan_out[6]`), where release 1.1 has none, while
+  repairing hold with a 0.08 ns margin; 14 `sb_soft` bits leave 1.25 to
+  1.44 ns later at ss (sign-off's output setup checks pass). Why these
+  outputs came under the margin in the ECO was not found.
 - The window rule still picks a sidelobe window when the channel sits at
   an end of the offset range: 11 of 30,000 noise-free model bursts (0.04%),
   and 0.15% with one antenna dead or both identical. One burst of the model's
@@ -175,7 +175,7 @@ Sign-off has no open item. What remains, with its reason:
   are), and each macro's entry under `[[timing.macro_pin]]` in
   `signoff/hull_eq.toml` gives its figures; sign-off holds those pins to the
   SDC's limit instead.
-- Port-register skew passes at ss with 24 ps to spare (0.476 ns against
+- Port-register skew passes at ss with 19 ps to spare (0.481 ns against
   0.5 ns), and the register clock-pin slew at tt with 7 ps (143 ps against
   150 ps), so a change to the tree may break either.
 - Inside the clock trees, nets reach a pin with over 0.5 ns of slew at ss,
