@@ -13,7 +13,7 @@ KIT := $(PDK_ROOT)/sky130A/libs.ref
 RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
 .PHONY: all flow ci cases cells synth floorplan macros pins pdn tap spares scan place picture cts global_route route eco eco2 eco3 final gds final-picture \
-	check-cells check-cells-bad check-floorplan check-floorplan-bad check-spares check-spares-bad signoff-ci signoff-early clean-flow
+	check-cells check-cells-bad check-floorplan check-floorplan-bad check-spares check-spares-bad check-clock-rule check-clock-rule-bad signoff-ci signoff-early clean-flow
 
 all: flow
 
@@ -289,6 +289,22 @@ PIN_TABLE := scripts/handoff/pins_release_1_2.txt
 check-pin-table:
 	python3 scripts/handoff/pin_table.py $(HANDOFF)/hull_eq.lef --check $(PIN_TABLE)
 
+# CLOCK RULE
+# Routed wire of the clock nets that carry the double-width rule, on the final layout. The tree
+# stage's database, which has no wires yet, must fail it.
+.PHONY: check-clock-rule check-clock-rule-bad
+check-clock-rule:
+	@mkdir -p build/own
+	$(OPENROAD) flow/clock_rule_report.tcl > build/own/clock_rule.log 2>&1 || { cat build/own/clock_rule.log; exit 1; }
+	@cat build/own/clock_rule.txt
+
+check-clock-rule-bad:
+	@mkdir -p build/own/clock_rule_bad
+	@if CLOCK_RULE_DB=$(FLOW)/cts.odb CLOCK_RULE_DIR=build/own/clock_rule_bad $(OPENROAD) flow/clock_rule_report.tcl \
+			> build/own/clock_rule_bad/clock_rule.log 2>&1; then \
+		echo "clock rule report passed a layout without wires"; exit 1; fi
+	@grep "clock nets with the rule are not routed" build/own/clock_rule_bad/clock_rule.log
+
 # FULL SIGN-OFF
 # Every check runs even when an earlier one fails, and the target fails if any did. The figure
 # record is renewed in a run of its own (SIGNOFF_FLAGS=--record), and a release run then gives
@@ -311,6 +327,8 @@ signoff: gds final-picture
 	openroad -python -exit -no_splash scripts/scan/scan_wires.py $(FLOW)/final.odb --chains $(FLOW)/scan_chains.txt \
 		> build/own/scan_wires.txt 2>&1 || status=1; \
 	CORNER=ff_n40C_1v95 $(OPENROAD) flow/port_hold_report.tcl > build/own/port_hold_ff.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory check-clock-rule || status=1; \
 	$(MAKE) --no-print-directory check-cells-bad check-floorplan-bad FLOORPLAN_DB=$(FLOW)/final.odb check-scan-bad \
-		check-xcheck-bad check-rtl-asserts-bad check-handoff-bad check-clock-report-bad check-spares-bad || status=1; \
+		check-xcheck-bad check-rtl-asserts-bad check-handoff-bad check-clock-report-bad check-spares-bad \
+		check-clock-rule-bad || status=1; \
 	exit $$status

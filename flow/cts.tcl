@@ -11,11 +11,12 @@ set_dont_use $delay_cells
 
 # CLOCK PLAN
 # The clk tree is built as a trunk from the north pin to the centre of its sinks and one branch
-# for each group of registers: the four group clock gates, one for each SRAM wrapper, and the
-# remaining free registers north and south of the die's middle. Each branch gets its own tree, a
-# buffered feed from the end of the trunk, and delay at its root until every branch reaches the
-# same mean arrival. The budgets behind it are derived in the specification's clocking section.
-set trunk_step 350.0
+# for each group of registers in each band between the macro rows: the registers of each of the
+# four group clock gates, those of each SRAM wrapper, and the remaining free registers north and
+# south of the die's middle. Each branch gets its own tree, a buffered feed from the trunk or from
+# its gate along the channels, and delay at its root until every branch reaches the same mean
+# arrival. The budgets behind it are derived in the specification's clocking section.
+set trunk_step 600.0
 set clock_buffer sky130_fd_sc_hd__clkbuf_16
 set delay_buffer sky130_fd_sc_hd__clkbuf_8
 # The builder skips a net whose driver is one of its own buffer types (CTS-0105), so branch roots
@@ -191,17 +192,260 @@ foreach iterm [$clk_net getITerms] {
     }
 }
 
-# BRANCHES
-# Free registers go to their SRAM wrapper's branch, or to the north or south branch.
+# MACRO ROWS AND BANDS
+# met1 to met4 do not cross an SRAM, so a clock net with pins on both sides of a macro row is routed
+# round it, up to three times its pins' span. The middles of the macro rows cut the die into bands,
+# and no branch or leaf cluster spans two bands. Clock wires that must pass a row use the channels
+# between macros and the strips beside them.
 set core [$block getCoreArea]
+set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {microns $value}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}]
+    }
+}
+set rows {}
+foreach box $macro_boxes {
+    dict lappend rows [format %.3f [expr {([lindex $box 1] + [lindex $box 3]) / 2}]] $box
+}
+set band_cuts [lsort -real [dict keys $rows]]
+set corridors_x {}
+set corridors_y {}
+set row_spans {}
+dict for {middle boxes} $rows {
+    set edge [lindex $core_box 0]
+    foreach box [lsort -real -index 0 $boxes] {
+        if {[lindex $box 0] - $edge >= 20} {
+            lappend corridors_x [expr {($edge + [lindex $box 0]) / 2}]
+        }
+        set edge [lindex $box 2]
+    }
+    if {[lindex $core_box 2] - $edge >= 20} {
+        lappend corridors_x [expr {($edge + [lindex $core_box 2]) / 2}]
+    }
+    lappend row_spans [list [lindex $boxes 0 1] [lindex $boxes 0 3]]
+}
+set corridors_x [lsort -real -unique $corridors_x]
+set edge [lindex $core_box 1]
+foreach span [lsort -real -index 0 $row_spans] {
+    if {[lindex $span 0] - $edge >= 20} {
+        lappend corridors_y [expr {($edge + [lindex $span 0]) / 2}]
+    }
+    set edge [lindex $span 1]
+}
+if {[lindex $core_box 3] - $edge >= 20} {
+    lappend corridors_y [expr {($edge + [lindex $core_box 3]) / 2}]
+}
+puts "CLOCK PLAN: band cuts at $band_cuts um, corridors x $corridors_x, y $corridors_y"
+
+proc band_of {x y} {
+    set band 0
+    foreach cut $::band_cuts {
+        if {$y > $cut} {
+            incr band
+        }
+    }
+    return $band
+}
+
+proc blocked {x0 y0 x1 y1} {
+    set left [expr {min($x0, $x1)}]
+    set right [expr {max($x0, $x1)}]
+    set bottom [expr {min($y0, $y1)}]
+    set top [expr {max($y0, $y1)}]
+    foreach box $::macro_boxes {
+        lassign $box xmin ymin xmax ymax
+        if {$right > $xmin - 5 && $left < $xmax + 5 && $top > $ymin - 5 && $bottom < $ymax + 5} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# A point inside a macro, or within 10 um of one, moves to the nearest free side.
+proc outside_macros {x y} {
+    foreach box $::macro_boxes {
+        lassign $box xmin ymin xmax ymax
+        if {$x > $xmin - 10 && $x < $xmax + 10 && $y > $ymin - 10 && $y < $ymax + 10} {
+            set moves [list \
+                [list [expr {$x - $xmin + 10}] [expr {$xmin - 10}] $y] \
+                [list [expr {$xmax + 10 - $x}] [expr {$xmax + 10}] $y] \
+                [list [expr {$y - $ymin + 10}] $x [expr {$ymin - 10}]] \
+                [list [expr {$ymax + 10 - $y}] $x [expr {$ymax + 10}]]]
+            foreach move [lsort -real -index 0 $moves] {
+                lassign $move distance new_x new_y
+                lassign $::core_box core_xmin core_ymin core_xmax core_ymax
+                if {$new_x > $core_xmin && $new_x < $core_xmax && $new_y > $core_ymin && $new_y < $core_ymax} {
+                    return [list $new_x $new_y]
+                }
+            }
+        }
+    }
+    return [list $x $y]
+}
+
+# The shortest rectilinear path that stays clear of the macros: an L either way, a detour through
+# one channel or one open band, or through a channel, an open band and a channel. Without one, the
+# plain L.
+proc feed_path {x0 y0 x1 y1} {
+    set candidates [list [list [list $x0 $y0] [list $x1 $y0] [list $x1 $y1]] [list [list $x0 $y0] [list $x0 $y1] [list $x1 $y1]]]
+    foreach x $::corridors_x {
+        lappend candidates [list [list $x0 $y0] [list $x $y0] [list $x $y1] [list $x1 $y1]]
+    }
+    foreach y $::corridors_y {
+        lappend candidates [list [list $x0 $y0] [list $x0 $y] [list $x1 $y] [list $x1 $y1]]
+        foreach first $::corridors_x {
+            foreach second $::corridors_x {
+                lappend candidates [list [list $x0 $y0] [list $first $y0] [list $first $y] [list $second $y] \
+                    [list $second $y1] [list $x1 $y1]]
+            }
+        }
+    }
+    set best ""
+    foreach path $candidates {
+        set length 0.0
+        set clear 1
+        foreach start [lrange $path 0 end-1] end [lrange $path 1 end] {
+            lassign $start ax ay
+            lassign $end bx by
+            set length [expr {$length + abs($bx - $ax) + abs($by - $ay)}]
+            if {[blocked $ax $ay $bx $by]} {
+                set clear 0
+            }
+        }
+        if {$clear && ($best eq "" || $length < $best_length)} {
+            set best $path
+            set best_length $length
+        }
+    }
+    if {$best eq ""} {
+        return [list [lindex $candidates 0] [expr {abs($x1 - $x0) + abs($y1 - $y0)}] 0]
+    }
+    return [list $best $best_length 1]
+}
+
+proc point_at {path at} {
+    foreach start [lrange $path 0 end-1] end [lrange $path 1 end] {
+        lassign $start ax ay
+        lassign $end bx by
+        set part [expr {abs($bx - $ax) + abs($by - $ay)}]
+        if {$at <= $part} {
+            set fraction [expr {$part > 0 ? $at / $part : 0}]
+            return [list [expr {$ax + $fraction * ($bx - $ax)}] [expr {$ay + $fraction * ($by - $ay)}]]
+        }
+        set at [expr {$at - $part}]
+    }
+    return [lindex $path end]
+}
+
+# Evenly spaced points along a path, at most one step apart, from its start to one step short of its end.
+proc path_points {path length step} {
+    set count [expr {max(1, int(ceil($length / $step)))}]
+    set points {}
+    for {set index 0} {$index < $count} {incr index} {
+        lappend points [point_at $path [expr {$length * $index / $count}]]
+    }
+    return $points
+}
+
+# A chain of clkbuf_16 from a source point to a pin along a clear path, one buffer beside the
+# source and one each step after it.
+proc feed_chain {name source pin} {
+    global clock_buffer trunk_step
+    lassign [[$pin getInst] getLocation] x y
+    lassign [outside_macros [microns $x] [microns $y]] x y
+    lassign [feed_path {*}$source $x $y] path length
+    foreach point [path_points $path $length $trunk_step] {
+        add_buffer clk_feed_$name $clock_buffer $point -load_pins [clock_pin_name $pin]
+    }
+    return $length
+}
+
+# Register pins by band. A band with fewer than four of them joins the nearest other group.
+proc band_groups {iterms} {
+    set groups {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        dict lappend groups [band_of [microns $x] [microns $y]] $iterm
+    }
+    if {[dict size $groups] < 2} {
+        return $groups
+    }
+    set small {}
+    dict for {band pins} $groups {
+        if {[llength $pins] < 4} {
+            lappend small $band
+        }
+    }
+    foreach band $small {
+        if {[dict size $groups] < 2} break
+        set pins [dict get $groups $band]
+        dict unset groups $band
+        foreach iterm $pins {
+            lassign [[$iterm getInst] getLocation] x y
+            set nearest ""
+            dict for {other members} $groups {
+                lassign [centroid $members] centre_x centre_y
+                set distance [lindex [feed_path [microns $x] [microns $y] $centre_x $centre_y] 1]
+                if {$nearest eq "" || $distance < $nearest_distance} {
+                    set nearest $other
+                    set nearest_distance $distance
+                }
+            }
+            dict lappend groups $nearest $iterm
+        }
+    }
+
+    # A sparse group spread wide gets long tree nets with few pins, which the builder leaves
+    # unbuffered (0.59 ns at ss on a trial route), so it is halved along its longer side.
+    set split {}
+    dict for {band pins} $groups {
+        set parts [list $pins]
+        set index 0
+        while {$index < [llength $parts]} {
+            set part [lindex $parts $index]
+            set xs [lmap iterm $part {lindex [[$iterm getInst] getLocation] 0}]
+            set ys [lmap iterm $part {lindex [[$iterm getInst] getLocation] 1}]
+            set width [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
+            set height [microns [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+            if {$width + $height > 1000 && [llength $part] < 100 && [llength $part] >= 16} {
+                set axis [expr {$width >= $height ? 0 : 1}]
+                set sorted [lsort -command [list compare_location $axis] $part]
+                set half [expr {[llength $sorted] / 2}]
+                set parts [lreplace $parts $index $index [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+                continue
+            }
+            incr index
+        }
+        set count 0
+        foreach part $parts {
+            dict set split [expr {[llength $parts] > 1 ? "${band}[string index abcdefgh $count]" : $band}] $part
+            incr count
+        }
+    }
+    return $split
+}
+
+proc compare_location {axis first second} {
+    return [expr {[lindex [[$first getInst] getLocation] $axis] - [lindex [[$second getInst] getLocation] $axis]}]
+}
+
+# BRANCHES
+# Free registers go to their SRAM wrapper's branch, or to the north or south branch, one branch
+# for each band. A group clock gate keeps its registers, which get one region root for each band
+# behind the gate. Each branch root and gate is fed from the trunk, each region root from its gate.
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
 set branches {}
+set feed_pins {}
+set regions {}
 set free {}
 foreach iterm [$clk_net getITerms] {
     set inst [$iterm getInst]
     set name [$inst getName]
     if {[string match *dlclkp* [[$inst getMaster] getName]]} {
-        dict set branches [string map {.u_gate ""} $name] gate $iterm
+        dict set feed_pins [string map {.u_gate ""} $name] $iterm
         continue
     }
     if {[regexp {^(u_s(mp|rv|ta)[01])\.} $name -> wrapper]} {
@@ -213,18 +457,48 @@ foreach iterm [$clk_net getITerms] {
     }
 }
 dict for {name pins} $free {
-    set root [add_buffer clk_branch_$name $branch_buffer [centroid $pins] -load_pins [lmap iterm $pins {clock_pin_name $iterm}]]
-    dict set branches $name gate [$root findITerm A]
-    puts "CLOCK PLAN: branch $name, [llength $pins] registers, root at [centroid $pins]"
+    dict for {band group} [band_groups $pins] {
+        set key ${name}_$band
+        set root [add_buffer clk_branch_$key $branch_buffer [outside_macros {*}[centroid $group]] \
+            -load_pins [lmap iterm $group {clock_pin_name $iterm}]]
+        dict set branches $key gate [$root findITerm A]
+        dict set branches $key wrapper $name
+        dict set feed_pins $key [$root findITerm A]
+        puts "CLOCK PLAN: branch $key, [llength $group] registers, root at [centroid $group]"
+    }
+}
+dict for {name pin} [dict filter $feed_pins key *gate] {
+    set gate [$pin getInst]
+    set registers {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+            lappend registers $iterm
+        }
+    }
+    set groups [band_groups $registers]
+    if {[dict size $groups] < 2} {
+        dict set branches $name gate $pin
+        dict set branches $name wrapper ""
+        puts "CLOCK PLAN: branch $name, [llength $registers] registers in one band"
+        continue
+    }
+    dict for {band group} $groups {
+        set key ${name}_$band
+        set root [add_buffer clk_region_$key $branch_buffer [outside_macros {*}[centroid $group]] \
+            -load_pins [lmap iterm $group {clock_pin_name $iterm}]]
+        dict set branches $key gate [$root findITerm A]
+        dict set branches $key wrapper ""
+        lappend regions [list $key $gate [$root findITerm A]]
+        puts "CLOCK PLAN: region $key, [llength $group] registers, root at [centroid $group]"
+    }
 }
 
 # TRUNK
 # The trunk runs down the channel between the survivor SRAMs and then across to the centre of the
-# sinks, with a buffer every 500 um.
+# sinks, with a buffer every 600 um.
 set pin_x [microns [lindex [[$block findBTerm clk] getFirstPinLocation] 1]]
 set pin_y [microns [lindex [[$block findBTerm clk] getFirstPinLocation] 2]]
-set gate_pins [lmap name [dict keys $branches] {dict get $branches $name gate}]
-lassign [centroid $gate_pins] centre_x centre_y
+lassign [centroid [dict values $feed_pins]] centre_x centre_y
 set channel_x 877.5
 set path [list [list $pin_x [expr {$pin_y - 15}]] [list $channel_x [expr {$pin_y - 15}]] [list $channel_x $centre_y] [list $centre_x $centre_y]]
 set points [list [lindex $path 0]]
@@ -274,6 +548,7 @@ set pclk_buffer [add_buffer pclk_pin $branch_buffer [list [microns $pin_x] [expr
     -net [[[$block findBTerm pclk] getNet] getName]]
 lappend branch_nets [[[$pclk_buffer findITerm X] getNet] getName]
 estimate_parasitics -placement
+set before_tree [llength [$block getInsts]]
 clock_tree_synthesis \
     -clk_nets $branch_nets \
     -root_buf $clock_buffer \
@@ -284,6 +559,20 @@ clock_tree_synthesis \
     -repair_clock_nets
 
 $pclk_buffer swapMaster [[ord::get_db] findMaster $clock_buffer]
+
+# The builder sets each buffer at the centre of its sinks, which can fall on a macro, and the
+# legalizer then moved some across the row, so that their nets ran round it. Each goes to the
+# nearest side of the macro instead.
+set moved 0
+foreach inst [lrange [$block getInsts] $before_tree end] {
+    lassign [lmap value [$inst getLocation] {microns $value}] x y
+    set point [outside_macros $x $y]
+    if {$point ne [list $x $y]} {
+        $inst setLocation {*}[lmap value $point {expr {int($value * $dbu)}}]
+        incr moved
+    }
+}
+puts "CLOCK PLAN: $moved tree buffers moved off the macros"
 
 # CLUSTER FEEDS
 # The builder's last tree level fans out to its cluster buffers over 400 to 950 um in the large
@@ -308,7 +597,7 @@ foreach net [$block getNets] {
         lassign [centroid $group] x y
         set x [expr {min(max($x, [microns [$core xMin]]), [microns [$core xMax]])}]
         set y [expr {min(max($y, [microns [$core yMin]]), [microns [$core yMax]])}]
-        add_buffer clk_cluster_feed $clock_buffer [list $x $y] -load_pins [lmap iterm $group {clock_pin_name $iterm}]
+        add_buffer clk_cluster_feed $clock_buffer [outside_macros $x $y] -load_pins [lmap iterm $group {clock_pin_name $iterm}]
         incr repeaters
     }
 }
@@ -316,16 +605,15 @@ puts "CLOCK PLAN: $fed_nets nets feeding cluster buffers, $repeaters repeaters"
 
 # SRAMS ON THEIR WRAPPER BRANCH
 # Each macro clock pin and capture gate gets a clkbuf_16 of its own beside it, fed from the root of
-# its wrapper's branch, so that each macro is clocked with the registers that drive its pins. The
-# branch root, built small for the tree builder, becomes a clkbuf_16 too. The pins lie on opposite
-# edges of their macro, up to 0.8 ns of slew at ss from the root in release 1.1, so each driver is
-# fed through a clkbuf_16 of its own halfway from the root.
+# its wrapper's branch nearest to it, so that each macro is clocked with the registers that drive its
+# pins. Those roots, built small for the tree builder, become clkbuf_16 too. Each pin driver is fed
+# through a clkbuf_16 of its own halfway along the clear path from the root.
 set wrapper_roots {}
 dict for {name branch} $branches {
-    if {[string match u_s* $name]} {
+    if {[string match u_s* [dict get $branch wrapper]]} {
         set root [[dict get $branch gate] getInst]
         $root swapMaster [[ord::get_db] findMaster $clock_buffer]
-        dict set wrapper_roots $name [[$root findITerm X] getNet]
+        dict lappend wrapper_roots [dict get $branch wrapper] $root
     }
 }
 foreach iterm [concat $sram_pins $capture_gates] {
@@ -335,18 +623,29 @@ foreach iterm [concat $sram_pins $capture_gates] {
         clk_pin_[string map {. _} [$inst getName]]_[[$iterm getMTerm] getName]]
     if {[[$inst getMaster] isBlock]} {
         set shape [$iterm getBBox]
-        $driver setLocation [expr {([$shape xMin] + [$shape xMax]) / 2}] [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        set pin_x [microns [expr {([$shape xMin] + [$shape xMax]) / 2}]]
+        set pin_y [microns [expr {([$shape yMin] + [$shape yMax]) / 2}]]
     } else {
-        $driver setLocation {*}[$inst getLocation]
+        lassign [lmap value [$inst getLocation] {microns $value}] pin_x pin_y
     }
+    lassign [outside_macros $pin_x $pin_y] pin_x pin_y
+    $driver setLocation [expr {int($pin_x * $dbu)}] [expr {int($pin_y * $dbu)}]
     $driver setPlacementStatus PLACED
     set pin_net [odb::dbNet_create $block [$driver getName]_net]
     $pin_net setSigType CLOCK
-    set root_net [dict get $wrapper_roots $wrapper]
+    set nearest ""
+    foreach root [dict get $wrapper_roots $wrapper] {
+        lassign [lmap value [$root getLocation] {microns $value}] root_x root_y
+        lassign [feed_path $root_x $root_y $pin_x $pin_y] path length
+        if {$nearest eq "" || $length < $nearest_length} {
+            set nearest $root
+            set nearest_length $length
+            set nearest_path $path
+        }
+    }
+    set root_net [[$nearest findITerm X] getNet]
     set feed [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] clk_sram_feed_[$driver getName]]
-    lassign [[[$root_net getFirstOutput] getInst] getLocation] root_x root_y
-    lassign [$driver getLocation] pin_x pin_y
-    $feed setLocation [expr {($root_x + $pin_x) / 2}] [expr {($root_y + $pin_y) / 2}]
+    $feed setLocation {*}[lmap value [point_at $nearest_path [expr {$nearest_length / 2}]] {expr {int($value * $dbu)}}]
     $feed setPlacementStatus PLACED
     set feed_net [odb::dbNet_create $block [$feed getName]_net]
     $feed_net setSigType CLOCK
@@ -358,31 +657,72 @@ foreach iterm [concat $sram_pins $capture_gates] {
 }
 
 # FEEDS
-# Each branch root is fed from the trunk's end by a chain of buffers on the straight line between
-# them, so that the twelve feeds part at once. On paths that ran north or south first, the feeds
-# shared one column, where their double-width rule made the global route overflow. Every chain
-# starts with a buffer beside the trunk's end, so that the end drives twelve inputs close by rather
-# than a star over the die (0.70 ns at ss in release 1.1).
-lassign [[lindex $trunk end] getLocation] end_x end_y
-set end_x [microns $end_x]
-set end_y [microns $end_y]
-dict for {name branch} $branches {
-    set pin [dict get $branch gate]
-    $pin connect $trunk_end
+# Each branch root and gate is fed by a chain of buffers along a clear path from the trunk buffer
+# nearest to it by that path, so that no feed crosses a macro row or doubles back along the trunk.
+# Every chain starts with a buffer beside its trunk buffer, so that the trunk drives short stubs
+# rather than a star over the die (0.70 ns at ss in release 1.1). The balance below evens out the
+# arrivals that the different taps give. Region roots are fed the same way from their gate.
+set taps {}
+foreach inst $trunk {
+    lappend taps [list [[$inst findITerm X] getNet] [lmap value [$inst getLocation] {microns $value}]]
 }
-foreach {name branch} $branches {
-    set pin [dict get $branch gate]
-    lassign [[$pin getInst] getLocation] x y
-    set x [microns $x]
-    set y [microns $y]
-    set length [expr {abs($x - $end_x) + abs($y - $end_y)}]
-    set count [expr {int(ceil($length / $trunk_step))}]
-    for {set step 0} {$step <= $count} {incr step} {
-        set fraction [expr {double($step) / ($count + 1)}]
-        set point [list [expr {$end_x + $fraction * ($x - $end_x)}] [expr {$end_y + $fraction * ($y - $end_y)}]]
-        add_buffer clk_feed_$name $clock_buffer $point -load_pins [clock_pin_name $pin]
+
+# SPUR
+# The trunk goes on from its end through one channel of each macro row south of it, to a hub in
+# each open band. The feeds of the southern branches then share one wire through each channel,
+# where their own wires had crowded the sample row's channel so far that the global route dropped
+# their double-width rule (GRT-0273).
+set hub [lindex $taps end 1]
+set hub_net $trunk_end
+foreach band_y [lsort -real -decreasing $corridors_y] {
+    if {$band_y >= [lindex $hub 1]} continue
+    set best ""
+    foreach x $corridors_x {
+        lassign [feed_path {*}$hub $x $band_y] path length clear
+        if {$clear && ($best eq "" || $length < [lindex $best 1])} {
+            set best [list $path $length]
+        }
     }
-    add_buffer clk_feed_$name $clock_buffer [list $x $y] -load_pins [clock_pin_name $pin]
+    if {$best eq ""} break
+    lassign $best path length
+    set count [expr {max(1, int(ceil($length / $trunk_step)))}]
+    for {set index 1} {$index <= $count} {incr index} {
+        set point [point_at $path [expr {$length * $index / $count}]]
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] clk_trunk_spur_[llength $taps]]
+        $inst setLocation {*}[lmap value $point {expr {int($value * $dbu)}}]
+        $inst setPlacementStatus PLACED
+        set net [odb::dbNet_create $block [$inst getName]_net]
+        $net setSigType CLOCK
+        [$inst findITerm A] connect $hub_net
+        [$inst findITerm X] connect $net
+        set hub_net $net
+        lappend taps [list $net $point]
+    }
+    set hub [lindex $taps end 1]
+    puts "CLOCK PLAN: spur to the band at [format %.0f $band_y] um, [format %.0f $length] um, $count buffers"
+}
+dict for {name pin} $feed_pins {
+    lassign [[$pin getInst] getLocation] x y
+    lassign [outside_macros [microns $x] [microns $y]] x y
+    set nearest ""
+    foreach tap $taps {
+        lassign $tap net point
+        set length [lindex [feed_path {*}$point $x $y] 1]
+        if {$nearest eq "" || $length < $nearest_length} {
+            set nearest $tap
+            set nearest_length $length
+        }
+    }
+    lassign $nearest net point
+    $pin disconnect
+    $pin connect $net
+    set length [feed_chain $name $point $pin]
+    puts "CLOCK PLAN: feed $name from [[[$net getFirstOutput] getInst] getName], [format %.0f $length] um"
+}
+foreach region $regions {
+    lassign $region key gate pin
+    set length [feed_chain $key [lmap value [$gate getLocation] {microns $value}] $pin]
+    puts "CLOCK PLAN: feed $key from [$gate getName], [format %.0f $length] um"
 }
 
 set ::clock_tree_built 1
@@ -393,7 +733,8 @@ read_constraints constraints/func.sdc
 # global route. Register clock pins over 0.19 ns at ss (about 0.12 ns at tt) are cut into groups by
 # halving along the longer side until each group spans at most 100 um (half perimeter) and has at
 # most 16 pins, and each group moves to a copy of its leaf set at the group's centre. A copy hangs
-# on its leaf's input while that net drives twelve cells or fewer, and behind the leaf otherwise.
+# on its leaf's input while that net drives twelve cells or fewer and its driver stands within
+# 300 um of the copy, and behind the leaf otherwise.
 # A clock gate whose output is over 0.4 ns takes the next drive. Other clock pins over 0.4 ns are
 # listed and left: a repeater on a branch wire adds a level to part of a branch, and in a trial run
 # that put port registers up to 1.5 ns after the mean.
@@ -468,7 +809,11 @@ for {set round 0} {$round < 3} {incr round} {
             set copy_net [odb::dbNet_create $block [$copy getName]_net]
             $copy_net setSigType CLOCK
             set parent [[$leaf findITerm A] getNet]
-            if {[llength [$parent getITerms]] > 12} {
+            set parent_driver [[$parent getFirstOutput] getInst]
+            lassign [$parent_driver getLocation] parent_x parent_y
+            lassign [$copy getLocation] copy_x copy_y
+            set reach [expr {(abs($copy_x - $parent_x) + abs($copy_y - $parent_y)) / double($dbu)}]
+            if {[llength [$parent getITerms]] > 12 || $reach > 300} {
                 set parent [[$leaf findITerm X] getNet]
             }
             [$copy findITerm A] connect $parent
@@ -644,10 +989,9 @@ for {set round 0} {$round < 2} {incr round} {
 }
 
 # PORT REGISTERS
-# Registers on port paths must sit within 0.5 ns of their clock's mean arrival, which the gated
-# trees alone miss by up to 0.7 ns at their nearest leaves. Each leaf that clocks a port register
-# more than 0.2 ns early on the trial route gets delay at its input, and a port register more than
-# 0.3 ns late moves a level up, three rounds at most.
+# Registers on port paths must sit within 0.5 ns of their clock's mean arrival, which the trees
+# alone miss by up to 0.7 ns at their nearest leaves. Port registers more than 0.2 ns early on the
+# trial route get delay, and those more than 0.3 ns late move a level up, three rounds at most.
 read_constraints constraints/func.sdc
 detailed_placement
 proc port_cone {net direction} {
@@ -676,6 +1020,7 @@ proc port_cone {net direction} {
     }
 }
 set port_registers {}
+set port_copies 0
 foreach port [$block getBTerms] {
     set name [$port getName]
     if {[$port getSigType] ne "SIGNAL" || [string match scan_* $name] || $name in {clk pclk}} continue
@@ -688,42 +1033,84 @@ foreach clock {clk pclk} {
         lassign [::clock_arrival::measure $clock] name pins means
         set mean [expr {1e9 * [dict get $means ss]}]
         set leaves {}
+        set early {}
         set late {}
+        set arrivals {}
         dict for {pin corners} $pins {
             set iterm [sta::sta_to_db_pin $pin]
             if {![dict exists $port_registers [[$iterm getInst] getName]]} continue
             set driver [[$iterm getNet] getFirstOutput]
+            set leaf [[$driver getInst] getName]
             set arrival [expr {1e9 * [dict get $corners ss]}]
-            dict lappend leaves [[$driver getInst] getName] $arrival
+            dict set arrivals $iterm $arrival
+            dict lappend leaves $leaf $arrival
+            if {$mean - $arrival > 0.2} {
+                dict lappend early $leaf $iterm
+            }
             if {$arrival - $mean > 0.3 && [string match *clkbuf* [[[$driver getInst] getMaster] getName]]} {
-                lappend late $iterm
+                dict lappend late $leaf $iterm
             }
         }
         set added 0
         set spread {}
         dict for {leaf times} $leaves {
-            set early [expr {$mean - [tcl::mathfunc::min {*}$times]}]
-            lappend spread [expr {[tcl::mathfunc::max {*}$times] - $mean}] [expr {-$early}]
-            set steps [expr {int(round(($early - 0.1) / 0.2))}]
+            lappend spread [expr {[tcl::mathfunc::max {*}$times] - $mean}] [expr {[tcl::mathfunc::min {*}$times] - $mean}]
+        }
+
+        # Early port registers move to a copy of their leaf behind delay buffers, so that the
+        # leaf's other registers keep their arrival. The cells are made in the database directly,
+        # because the resizer's insert_buffer after such edits stops on the parasitics (EST-0104).
+        dict for {leaf pins} $early {
             set inst [$block findInst $leaf]
-            set input [$inst findITerm A]
-            if {$input eq "NULL"} {
-                set input [$inst findITerm CLK]
+            if {![string match *clkbuf* [[$inst getMaster] getName]]} continue
+            set earliest [tcl::mathfunc::max {*}[lmap iterm $pins {expr {$mean - [dict get $arrivals $iterm]}}]]
+            set steps [expr {max(1, int(round(($earliest - 0.1) / 0.2)))}]
+            set net [[$inst findITerm A] getNet]
+            for {set step 0} {$step <= $steps} {incr step} {
+                set master [expr {$step < $steps ? [[ord::get_db] findMaster $delay_buffer] : [$inst getMaster]}]
+                set cell [odb::dbInst_create $block $master clk_port_early_[incr port_copies]]
+                $cell setLocation {*}[$inst getLocation]
+                $cell setPlacementStatus PLACED
+                set output [odb::dbNet_create $block [$cell getName]_net]
+                $output setSigType CLOCK
+                [$cell findITerm A] connect $net
+                [$cell findITerm X] connect $output
+                set net $output
             }
-            lassign [$inst getLocation] x y
-            for {set step 0} {$step < $steps} {incr step} {
-                add_buffer clk_trim $delay_buffer [list [microns $x] [microns $y]] -load_pins [clock_pin_name $input]
-                incr added
+            foreach iterm $pins {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr added $steps
+        }
+
+        # Late port registers move a level up, onto a copy of their leaf's parent beside it, so
+        # that the parent's net takes one more buffer and not the registers' load. Where the parent
+        # is not a buffer, they move onto the leaf's input net.
+        set lifted 0
+        dict for {leaf pins} $late {
+            set inst [$block findInst $leaf]
+            set parent_net [[$inst findITerm A] getNet]
+            set parent_output [$parent_net getFirstOutput]
+            set target $parent_net
+            if {$parent_output ne "NULL" && [string match *clkbuf* [[[$parent_output getInst] getMaster] getName]]} {
+                set parent [$parent_output getInst]
+                set copy [odb::dbInst_create $block [$parent getMaster] clk_port_late_[incr port_copies]]
+                $copy setLocation {*}[$parent getLocation]
+                $copy setPlacementStatus PLACED
+                set target [odb::dbNet_create $block [$copy getName]_net]
+                $target setSigType CLOCK
+                [$copy findITerm A] connect [[$parent findITerm A] getNet]
+                [$copy findITerm X] connect $target
+            }
+            foreach iterm $pins {
+                $iterm disconnect
+                $iterm connect $target
+                incr lifted
             }
         }
-        # A port register more than 0.3 ns late moves from its leaf to the leaf's input, one level up.
-        foreach iterm $late {
-            set parent [[[[$iterm getNet] getFirstOutput] getInst] findITerm A]
-            $iterm disconnect
-            $iterm connect [$parent getNet]
-        }
-        puts "CLOCK PLAN: $clock round $round, mean [format %.3f $mean] ns, port registers from [format %+.3f [tcl::mathfunc::min {*}$spread]] to [format %+.3f [tcl::mathfunc::max {*}$spread]] ns, $added delay buffers, [llength $late] registers a level up"
-        if {!$added && ![llength $late]} break
+        puts "CLOCK PLAN: $clock round $round, mean [format %.3f $mean] ns, port registers from [format %+.3f [tcl::mathfunc::min {*}$spread]] to [format %+.3f [tcl::mathfunc::max {*}$spread]] ns, $added delay buffers, $lifted registers a level up"
+        if {!$added && !$lifted} break
         detailed_placement
     }
 }

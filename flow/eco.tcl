@@ -57,6 +57,17 @@ foreach inst [$block getInsts] {
     dict set before_orient [$inst getName] [$inst getOrient]
 }
 set touched_nets {}
+
+# Repair next to clock nets that carry the double-width rule has stopped with GRT-0183, so the rule
+# is taken off for the round and put back before the checkpoint. No round edits a clock net.
+set ruled_nets {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+        lappend ruled_nets [list $net $rule]
+        $net setNonDefaultRule NULL
+    }
+}
 global_route -start_incremental
 
 # The timing rounds repair timing and slew in both modes. The last round (ECO_MODE drive) mends only
@@ -393,6 +404,15 @@ if {[catch {check_placement -verbose} message]} {
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
     check_placement -verbose
 }
+set rerouted_ruled 0
+foreach entry $ruled_nets {
+    lassign $entry net rule
+    $net setNonDefaultRule $rule
+    if {$net in $touched_nets} {
+        incr rerouted_ruled
+    }
+}
+puts $eco_report "clock rule back on [llength $ruled_nets] nets, $rerouted_ruled of them rerouted in this round"
 close $eco_report
 puts [exec cat $flow_dir/$eco_output.rpt]
 

@@ -69,22 +69,6 @@ for {set pass 0} {$pass < 8} {incr pass} {
 }
 puts "clock buffers without loads removed: $removed"
 
-# CLOCK RULE OFF
-# The tree stage gives its nets above the leaves a double-width, double-spacing rule, which the
-# global route could not hold on this placement. With the rule on every layer, on met3 to met5 only,
-# and as double spacing alone, trial routes overflowed and dropped it (GRT-0273) from 28 to 37 of
-# the 436 nets and more, trunk, feed and wrapper-branch nets among them, before they were stopped.
-# Where the overflow lay was not mapped. The rule is taken off here, and the clock nets route at the
-# default rule.
-set ruled 0
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-        incr ruled
-    }
-}
-puts "clock rule taken off $ruled nets"
-
 # GLOBAL ROUTE
 routing_setup
 global_route -congestion_iterations 50 -congestion_report_file $flow_dir/global_route_congestion.rpt -verbose
@@ -101,6 +85,18 @@ puts "global route: setup ss [format %.3f [sta::worst_slack -corner ss -max]] ns
 # after the tree, because the diodes that follow slow the nets that they load. The hold repair
 # leaves scan_en free for the shift paths.
 set delay_cells [get_lib_cells {*/sky130_fd_sc_hd__clkdlybuf4s* */sky130_fd_sc_hd__dlygate4sd* */sky130_fd_sc_hd__dlymetal6s*}]
+# Repair next to clock nets that carry the double-width rule has stopped with GRT-0183, so the rule
+# is taken off for the repair and put back once the incremental route is done. The clock nets are
+# not touched by the repair and keep their routes.
+set ruled_nets {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+        lappend ruled_nets [list $net $rule]
+        $net setNonDefaultRule NULL
+    }
+}
+puts "clock rule on [llength $ruled_nets] nets, off for the repair"
 global_route -start_incremental
 set_dont_use $delay_cells
 repair_design
@@ -111,6 +107,10 @@ repair_timing -hold -hold_margin 0.1 -max_buffer_percent 30
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/global_route_congestion_repair.rpt
+foreach entry $ruled_nets {
+    lassign $entry net rule
+    $net setNonDefaultRule $rule
+}
 
 # ANTENNAS
 # The nets into the SRAM pin inverters are dont_touch, which would stop the diode insertion

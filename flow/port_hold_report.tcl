@@ -112,8 +112,10 @@ if {![dict size $ports]} {
 
 # NEED OF EACH CELL
 # A cell is needed while the worst hold slack through it, over every path and not only the port's,
-# is smaller than its own delay. Taking a cell out also leaves its output wire on the driver, so the
+# would fall below the block's hold margin without the cell's own delay. The margin is the 0.05 ns
+# that the ECO rounds repair to. Taking a cell out also leaves its output wire on the driver, so the
 # delay is an estimate.
+set hold_margin 0.05
 set output [open $report_dir/port_hold_${mode}_$corner.txt w]
 puts $output "Hold cells on port paths of $database, $mode mode, $corner, extracted"
 puts $output ""
@@ -131,7 +133,7 @@ dict for {key record} $cells {
     set through [get_property [get_pins $pin] slack_min]
     set margin [expr {min($slack, $through) - $delay}]
     set verdict needed
-    if {$margin >= 0} {
+    if {$margin >= $hold_margin} {
         set verdict "NOT NEEDED"
         incr unneeded
     }
@@ -141,6 +143,7 @@ dict for {key record} $cells {
 puts $output ""
 puts $output "path_ns is the port path's hold slack, cell_ns the worst hold slack through the cell's output over every"
 puts $output "path, delay_ns the cell's own delay on the port path and margin_ns the smaller slack less that delay."
+puts $output "A cell whose margin_ns reaches the hold margin of $hold_margin ns is not needed."
 puts $output "[llength $untimed] ports have no timed hold path in this mode: [join $untimed { }]"
 puts $output "[dict size $ports] ports timed, [dict size $cells] hold cells on their paths, $unneeded not needed"
 close $output

@@ -42,18 +42,16 @@ if {[file exists $flow_dir/route_drc.rpt]} {
     set markers [regexp -all -line {^\s*violation type} [read $handle]]
     close $handle
 }
-set clock_rule_length 0
 set clock_rule_nets 0
 foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
-    incr clock_rule_length [[$net getWire] getLength]
-    incr clock_rule_nets
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        incr clock_rule_nets
+    }
 }
 set report [open $flow_dir/route.rpt w]
 puts $report "drc_markers $markers"
 puts $report "antenna_nets $antenna_nets"
 puts $report "clock_rule_nets $clock_rule_nets"
-puts $report "clock_rule_wire_um [expr {$clock_rule_length / [$block getDbUnitsPerMicron]}]"
 close $report
 puts [exec cat $flow_dir/route.rpt]
 
