@@ -1038,40 +1038,52 @@ delays the register tree to match it. In the first routed runs that gave
 port registers up to 1.57 ns from the mean. We build the tree as a plan
 instead (``flow/cts.tcl``).
 
+- Bands. Met1 to met4 do not cross an SRAM, so a clock net with pins on both
+  sides of a macro row is routed round it, up to three times its pins' span.
+  The middles of the three macro rows (278, 890 and 1,994 um) cut the die
+  into four bands, and no branch, region or leaf cluster spans two of them.
+  In run 14 the wrapper branches' roots stood inside their own macros, and
+  their trees straddled them with nets of 1.2 to 1.8 mm at 0.5 to 0.67 ns
+  of slew at ss.
 - Trunk. A ``clkbuf_16`` stands at the north pin and more follow every
-  350 um down the channel between the survivor SRAMs to the centre of the
-  branch roots, 1.5 mm in all. At ss a ``clkbuf_16`` gives about 0.29 ns of
-  edge into 0.18 pF, and a trial route gave 0.43 to 0.52 ns at the end of
-  500 um steps, so the step is 350 um to stay inside the 0.5 ns clock-path
-  limit.
-- Branches. Each group clock gate is a branch, each SRAM wrapper's registers
-  are one, and the remaining free registers form a north and a south branch,
-  twelve in all. The tree builder builds each branch alone from its root
-  (``-clk_nets``), which keeps its levels local. A branch root is a
-  ``clkbuf_4``, because the builder skips a net driven by one of its own
-  buffer sizes.
-- Feeds. Each branch root is fed from the trunk's end by ``clkbuf_16`` stages
-  every 350 um on the straight line between them, with one beside the
-  trunk's end and one at the root. On paths that ran north or south first,
-  the twelve feeds shared one column, where their double-width rule made the
-  global route overflow. The first stage beside the end keeps the end's net short: in
-  release 1.1 the end drove the first stages of twelve feeds over the die, at
-  0.70 ns of slew at ss.
+  600 um down the channel between the survivor SRAMs to the centre of the
+  branch roots. At ss a ``clkbuf_16`` gives about 0.3 ns of edge at the end
+  of 600 um of met3 or met4. From the trunk's end a spur of the same buffers
+  runs through the sample row's channel to a hub in the band below it, and
+  through the gap between the statistics SRAMs to a hub in the strip below
+  them, so the southern feeds share one wire through each channel. With a
+  feed of its own through the sample channel each, four of them lost the
+  double-width rule in the global route.
+- Branches. The free registers of each SRAM wrapper, and the remaining free
+  registers north and south of the die's middle, form one branch in each
+  band. A branch of fewer than 100 registers that spans more than 1,000 um
+  is halved, because the builder leaves the long nets of such a sparse tree
+  unbuffered. Each group clock gate keeps its registers, which get a
+  ``clkbuf_4`` region root in each band behind the gate. The builder builds
+  each branch and region alone from its root (``-clk_nets``), which keeps its
+  levels local, and its buffers that land on a macro are moved to the
+  macro's nearest side before legalization. A root is a ``clkbuf_4``,
+  because the builder skips a net driven by one of its own buffer sizes.
+- Feeds. Each branch root and gate is fed by ``clkbuf_16`` stages at most
+  600 um apart along a path clear of the macros (an L, or a detour through
+  the channels and open bands), from the trunk or spur buffer nearest to it
+  along such a path. Each region root is fed the same way from its gate.
+  Every feed starts with a stage beside its source, so the trunk drives
+  short stubs rather than a star over the die (0.70 ns at ss in release
+  1.1).
 - Branch wires. The builder puts a buffer every 400 um along its own branch
-  wires (``-distance_between_buffers``), which it balances itself, because
-  its longest unbuffered branch wires ran 800 um and more round the SRAMs.
-- Balance. Every branch mean is measured at ss with the placement estimate,
-  and ``clkbuf_8`` stages (about 0.2 ns each) go in at the root of every early
-  branch until all means lie within 0.22 ns of the latest. The slowest branch
-  is the trellis gate's, at about 5.5 ns of late arrival: trunk 0.8 ns, feed
-  0.6 ns, gate 0.6 ns and five levels over 1,800 sinks.
-- SRAM clock pins. Each macro clock pin gets its own ``clkbuf_16`` on the leaf
-  net of its wrapper's chip-select register, so each macro is clocked with the
-  registers that drive its pins. Each capture gate hangs on the same leaf, and
-  the builder gives it a tree of its own along the read-data edge. Each
-  of those drivers is fed through a ``clkbuf_16`` of its own halfway from the
-  wrapper's root, because the pins lie on opposite edges of the macro and the
-  root drove them at up to 0.79 ns of slew at ss in release 1.1.
+  wires (``-distance_between_buffers``), which it balances itself.
+- Balance. Every branch and region mean is measured at ss with the placement
+  estimate, and ``clkbuf_8`` stages (about 0.2 ns each) go in at the root of
+  every early one until all means lie within 0.22 ns of the latest. Branches
+  fed near the pin (the north band) need the most delay. The latest are the
+  gates' regions: trunk, feed, gate and region feed ahead of four or five
+  levels over up to 1,150 sinks.
+- SRAM clock pins. Each macro clock pin and capture gate gets its own
+  ``clkbuf_16`` beside it, fed through a ``clkbuf_16`` halfway along a clear
+  path from the nearest root of its wrapper's branches, so that each macro
+  is clocked with the registers that drive its pins. The builder gives each
+  capture gate a tree of its own along the read-data edge.
 - Cluster feeds. The builder's last level fans out to its cluster buffers
   over 400 to 950 um in the large branches, which gave those inputs 0.35 to
   0.75 ns of slew at ss on a trial route. Every net that drives cluster
@@ -1086,22 +1098,23 @@ instead (``flow/cts.tcl``).
   0.13 ns at tt, against the specification's 150 ps) hands its farther half of
   registers to a copy of itself on the same input, so no register gets an
   extra level.
-- Trial route. Met1 to met4 do not cross an SRAM, so a clock net with pins on
-  both sides of one is routed round it, which the placement estimate takes
-  for a straight line. The stage therefore routes the tree globally and
-  reads its slews on the routed estimate. Register clock pins over 0.19 ns at
-  ss move to copies of their leaf, one for each group within 100 um, and
-  other clock pins over 0.4 ns get a repeater halfway along their wire, for
-  up to three rounds. The port-register trims below are measured on the same
-  routed estimate. Leaf copies and clock repair are thus done in the tree
-  stage, and no later stage adds a clock cell.
+- Trial route. The placement estimate takes a wire round a macro for a
+  straight line, so the stage routes the tree globally and reads its slews
+  on the routed estimate. Register clock pins over 0.19 ns at ss move to
+  copies of their leaf, one for each group within 100 um, for up to three
+  rounds. Other clock pins over 0.4 ns are listed. The port-register trims
+  below are measured on the same routed estimate. Leaf copies and clock
+  repair are thus done in the tree stage, and no later stage adds a clock
+  cell.
 - Port registers. A register on a port path must lie within 0.5 ns of its
   clock's mean arrival at every corner, and we hold it to 0.45 ns to keep
   50 ps in hand. We aim at 0.25 ns at the tree stage to leave the rest for
-  routing. Every leaf that clocks a port register more than
-  0.2 ns early gets ``clkbuf_8`` stages at its input, and a port register
-  more than 0.3 ns late moves from its leaf to the leaf's input, one level
-  up.
+  routing. Port registers more than 0.2 ns early move to a copy of their
+  leaf behind ``clkbuf_8`` stages, so the leaf's other registers keep their
+  arrival. Port registers more than 0.3 ns late move onto a copy of their
+  leaf's parent, one level up, so the parent's net takes one more buffer
+  rather than their load (in run 14, 49 ``pclk`` registers moved onto the
+  parent net itself and gave it 0.46 ns of slew at ss).
 
 ``pclk`` has 366 sinks in the north band. Its own tree is two levels deep and
 would arrive about 3.5 ns before ``clk``. In ``shift`` the tester drives one

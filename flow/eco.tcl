@@ -59,7 +59,7 @@ foreach inst [$block getInsts] {
 set touched_nets {}
 
 # Repair next to clock nets that carry the double-width rule has stopped with GRT-0183, so the rule
-# is taken off for the round and put back before the checkpoint. No round edits a clock net.
+# is taken off for the repair and the incremental global route. No round edits a clock net.
 set ruled_nets {}
 foreach net [$block getNets] {
     set rule [$net getNonDefaultRule]
@@ -332,6 +332,18 @@ foreach net [lsort -unique $touched_nets] {
 }
 puts $eco_report "ECO: wires of $rerouted nets removed"
 global_route -end_incremental
+
+# The rule goes back on before the detailed route, which otherwise finds the wide wires of a ruled
+# net that it rips up nearby unconnected (DRT-0206 in the second round).
+set rerouted_ruled 0
+foreach entry $ruled_nets {
+    lassign $entry net rule
+    $net setNonDefaultRule $rule
+    if {$net in $touched_nets} {
+        incr rerouted_ruled
+    }
+}
+puts $eco_report "clock rule back on [llength $ruled_nets] nets, $rerouted_ruled of them rerouted in this round"
 set_routing_layers -signal met1-met4 -clock met3-met4
 detailed_route -output_drc $flow_dir/${eco_output}_drc.rpt -droute_end_iter 64 -verbose 1
 
@@ -404,15 +416,6 @@ if {[catch {check_placement -verbose} message]} {
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
     check_placement -verbose
 }
-set rerouted_ruled 0
-foreach entry $ruled_nets {
-    lassign $entry net rule
-    $net setNonDefaultRule $rule
-    if {$net in $touched_nets} {
-        incr rerouted_ruled
-    }
-}
-puts $eco_report "clock rule back on [llength $ruled_nets] nets, $rerouted_ruled of them rerouted in this round"
 close $eco_report
 puts [exec cat $flow_dir/$eco_output.rpt]
 
