@@ -346,17 +346,27 @@ foreach entry $ruled_nets {
 puts $eco_report "clock rule back on [llength $ruled_nets] nets, $rerouted_ruled of them rerouted in this round"
 
 # The ruled nets that keep their wires are fixed while the router works, because in the second round
-# it ripped some up next to new wires and left them open (DRT-0206, pins not visited).
+# it ripped some up next to new wires and left them open (DRT-0206, pins not visited). The antenna
+# check cannot read a fixed net (ANT-0016), so they are fixed only around each detailed route.
 set fixed_nets {}
 foreach entry $ruled_nets {
     set net [lindex $entry 0]
     if {$net ni $touched_nets && [$net getWire] ne "NULL"} {
-        $net setWireType FIXED
         lappend fixed_nets $net
     }
 }
+proc detailed_route_fixed {} {
+    global fixed_nets flow_dir eco_output
+    foreach net $fixed_nets {
+        $net setWireType FIXED
+    }
+    detailed_route -output_drc $flow_dir/${eco_output}_drc.rpt -droute_end_iter 64 -verbose 1
+    foreach net $fixed_nets {
+        $net setWireType ROUTED
+    }
+}
 set_routing_layers -signal met1-met4 -clock met3-met4
-detailed_route -output_drc $flow_dir/${eco_output}_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route_fixed
 
 # ANTENNAS
 # As in the route stage, the dont_touch nets are released while diodes go in. Unchanged cells are
@@ -403,13 +413,10 @@ for {set round 1} {$round <= 2} {incr round} {
             $inst setPlacementStatus PLACED
         }
     }
-    detailed_route -output_drc $flow_dir/${eco_output}_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route_fixed
 }
 set antenna_nets [check_antennas -report_file $flow_dir/${eco_output}_antenna.rpt]
 puts $eco_report "antennas after the ECO: $antenna_nets nets"
-foreach net $fixed_nets {
-    $net setWireType ROUTED
-}
 
 # FILL AND SUPPLIES
 # The changed cells' own padding served their legalization only, and fill may take those sites.
