@@ -58,14 +58,13 @@ foreach inst [$block getInsts] {
 }
 set touched_nets {}
 
-# Repair next to clock nets that carry the double-width rule has stopped with GRT-0183, so the rule
-# is taken off for the repair and the incremental global route. No round edits a clock net.
-set ruled_nets {}
+# The clock nets above the leaves keep their double-width rule through the round. Taken off for the
+# repair and put back before the detailed route, the second round's router ripped up some of them next
+# to its new wires and left them open (DRT-0206, pins not visited), fixed wires too.
+set ruled_nets 0
 foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
-        lappend ruled_nets [list $net $rule]
-        $net setNonDefaultRule NULL
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        incr ruled_nets
     }
 }
 global_route -start_incremental
@@ -333,40 +332,9 @@ foreach net [lsort -unique $touched_nets] {
 puts $eco_report "ECO: wires of $rerouted nets removed"
 global_route -end_incremental
 
-# The rule goes back on before the detailed route, which otherwise finds the wide wires of a ruled
-# net that it rips up nearby unconnected (DRT-0206 in the second round).
-set rerouted_ruled 0
-foreach entry $ruled_nets {
-    lassign $entry net rule
-    $net setNonDefaultRule $rule
-    if {$net in $touched_nets} {
-        incr rerouted_ruled
-    }
-}
-puts $eco_report "clock rule back on [llength $ruled_nets] nets, $rerouted_ruled of them rerouted in this round"
-
-# The ruled nets that keep their wires are fixed while the router works, because in the second round
-# it ripped some up next to new wires and left them open (DRT-0206, pins not visited). The antenna
-# check cannot read a fixed net (ANT-0016), so they are fixed only around each detailed route.
-set fixed_nets {}
-foreach entry $ruled_nets {
-    set net [lindex $entry 0]
-    if {$net ni $touched_nets && [$net getWire] ne "NULL"} {
-        lappend fixed_nets $net
-    }
-}
-proc detailed_route_fixed {} {
-    global fixed_nets flow_dir eco_output
-    foreach net $fixed_nets {
-        $net setWireType FIXED
-    }
-    detailed_route -output_drc $flow_dir/${eco_output}_drc.rpt -droute_end_iter 64 -verbose 1
-    foreach net $fixed_nets {
-        $net setWireType ROUTED
-    }
-}
+puts $eco_report "clock rule on $ruled_nets nets through the round"
 set_routing_layers -signal met1-met4 -clock met3-met4
-detailed_route_fixed
+detailed_route -output_drc $flow_dir/${eco_output}_drc.rpt -droute_end_iter 64 -verbose 1
 
 # ANTENNAS
 # As in the route stage, the dont_touch nets are released while diodes go in. Unchanged cells are
@@ -413,7 +381,7 @@ for {set round 1} {$round <= 2} {incr round} {
             $inst setPlacementStatus PLACED
         }
     }
-    detailed_route_fixed
+    detailed_route -output_drc $flow_dir/${eco_output}_drc.rpt -droute_end_iter 64 -verbose 1
 }
 set antenna_nets [check_antennas -report_file $flow_dir/${eco_output}_antenna.rpt]
 puts $eco_report "antennas after the ECO: $antenna_nets nets"
