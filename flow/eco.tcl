@@ -58,13 +58,14 @@ foreach inst [$block getInsts] {
 }
 set touched_nets {}
 
-# The clock nets above the leaves keep their double-width rule through the round. Taken off for the
-# repair and put back before the detailed route, the second round's router ripped up some of them next
-# to its new wires and left them open (DRT-0206, pins not visited), fixed wires too.
-set ruled_nets 0
+# The clock nets above the leaves keep their double-width rule through the round. Left with their
+# wires, some of them were ripped up by the second round's detailed route next to its new wires and
+# left open (DRT-0206, pins not visited), with the rule on, off or their wires fixed alike. Their
+# wires are therefore removed below, and they are routed afresh with the rule in every round.
+set ruled_nets {}
 foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
-        incr ruled_nets
+        lappend ruled_nets $net
     }
 }
 global_route -start_incremental
@@ -330,9 +331,13 @@ foreach net [lsort -unique $touched_nets] {
     }
 }
 puts $eco_report "ECO: wires of $rerouted nets removed"
+foreach net $ruled_nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts $eco_report "ECO: wires of [llength $ruled_nets] clock nets with the double-width rule removed"
 global_route -end_incremental
-
-puts $eco_report "clock rule on $ruled_nets nets through the round"
 set_routing_layers -signal met1-met4 -clock met3-met4
 detailed_route -output_drc $flow_dir/${eco_output}_drc.rpt -droute_end_iter 64 -verbose 1
 
