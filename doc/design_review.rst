@@ -238,8 +238,8 @@ weaknesses that releases 1.1 and 1.2 listed (V1 to V5) and the findings of
 the release 2.0 plan's review (R1 to R5 of that review, written 2.0-R1 to
 2.0-R5 here to keep them apart from the rows above). Results are those
 of run 14, the first clean build and sign-off of release 2.0 (commit
-9c65235), which ended in SIGNOFF FAIL, or of the working build (run 13) where
-the row says so.
+9c65235), which ended in SIGNOFF FAIL, or of the working build (runs 13 and
+15) where the row says so. Run 15's last steps ran by hand.
 
 .. list-table::
    :header-rows: 1
@@ -264,7 +264,7 @@ the row says so.
        extraction still shows a pin over 0.45 ns.
      - ``flow/clock_report.tcl`` in both modes at three corners, and its bad
        input; sign-off's electrical check
-     - fails in run 14: sign-off finds 50 pins over the slew limits at ss, the worst an ECO clock copy's input at 2.643 ns; the clock report fails on release 1.1's layout (1.285 ns at ss, 244 pins over 0.5 ns) and on its bad input
+     - fails in run 14: sign-off finds 50 pins over the slew limits at ss, the worst an ECO clock copy's input at 2.643 ns; the clock report fails on release 1.1's layout (1.285 ns at ss, 244 pins over 0.5 ns) and on its bad input. Run 15 (banded tree, no ECO copies, last steps by hand): sign-off's clocks check passes, its electrical check fails on 16 data pins over 1.0 ns and on no clock pin; the clock report in ``func`` at ss and tt finds no clock-tree pin over 0.5 ns
    * - V2
      - Clock leaves were copied after routing (58 in release 1.1's ECO, 37
        in release 1.2's functional ECO), because the placement estimate
@@ -275,7 +275,7 @@ the row says so.
        where the extraction shows a pin over 0.45 ns, each listed with its pin
        and slew.
      - the ECO rounds' reports (``build/flow/eco.rpt``, ``eco2.rpt``)
-     - fails in run 14: the ECO rounds copied 96 and 86 drivers, each listed, and the copies cascaded; they are removed after run 14 (not yet run)
+     - fails in run 14: the ECO rounds copied 96 and 86 drivers, each listed, and the copies cascaded; removed since. Run 15's first ECO round added no clock cell
    * - V3
      - Margins were thin: port registers 19 ps inside the 0.5 ns bar at ss,
        register clock-pin slew 7 ps inside 150 ps at tt.
@@ -283,7 +283,7 @@ the row says so.
      - Targets of 0.45 ns and 135 ps. Early port-register leaves get delay,
        late port registers move a level up, on the trial route.
      - sign-off's clocks check at three corners
-     - fails in run 14: port registers 1.952 ns from the mean at ss, clock pins 243 ps at tt, after the ECO's clock copies; the tree stage's trial route had them within -0.20 to +0.31 ns
+     - fails in run 14: port registers 1.952 ns from the mean at ss, clock pins 243 ps at tt, after the ECO's clock copies; the tree stage's trial route had them within -0.20 to +0.31 ns ; run 15's sign-off: port registers 0.339 ns at ss (met), clock pins 140 ps at tt (135 ps missed by 5 ps, a spare flop's pin)
    * - V4
      - There were no spare cells, so no later fix could be metal-only.
      - medium
@@ -330,7 +330,7 @@ the row says so.
      - Tree built with ``-apply_ndr none``; the rule is made and assigned at
        the end of the tree stage.
      - the global route and the ECO rounds
-     - fails: the global route could not hold the rule and dropped it (GRT-0273), so it is taken off before global routing (run 13); the ECO rounds ran without it
+     - run 15: the global and detailed routes keep the rule on all 431 nets, clean (94,228 um at the rule's width, ``make check-clock-rule`` and its bad input); the global route stage takes it off around its repair; the ECO rounds keep it and route the ruled nets afresh, after the second round's detailed route had stopped on about 95 of them (DRT-0206) when left with their wires; the second round then passed
    * - 2.0-R4
      - A miss clause that let a sign-off check stay listed while the release
        went on.

@@ -1126,13 +1126,13 @@ their crossings keep the 10 ns bound without latency, and the delay costs
 nothing but a few cells.
 
 =====================================  ======================  ==============================
-Budget at ss, tree stage                Target                  Tree stage, placement estimate
+Budget at ss, tree stage                Target                  Tree stage (run 15)
 =====================================  ======================  ==============================
-``clk`` mean insertion                  5.5 ns or less          5.20 ns
-branch means                            within 0.22 ns          within 0.21 ns
-port registers about the mean           within 0.25 ns          -0.22 to +0.21 ns
-``pclk`` mean against ``clk``           within 0.15 ns          +0.02 ns
-register clock pin slew                 0.22 ns (0.13 at tt)    0.223 ns
+``clk`` mean insertion                  5.5 ns or less          5.45 ns (placement estimate)
+branch means                            within 0.22 ns          within 0.23 ns (estimate)
+port registers about the mean           within 0.25 ns          -0.18 to +0.28 ns (trial route)
+``pclk`` mean against ``clk``           within 0.15 ns          -0.06 ns (estimate)
+register clock pin slew                 0.22 ns (0.13 at tt)    none over 0.22 ns (estimate)
 =====================================  ======================  ==============================
 
 On the routed layout of run 10, sign-off measures ``clk``'s mean arrival at
@@ -1149,14 +1149,14 @@ layout to a copy of its leaf, one copy for each group of such pins within
 ``flow/clock_report.tcl`` and are given in the integration notes.
 
 Release 2.0's first clean build (run 14) did not meet these budgets. Its
-tree stage put the port registers within -0.20 to +0.31 ns of the mean on
-the trial route, but its ECO rounds then copied 182 clock drivers where the
-extraction showed pins over 0.45 ns at ss, each copy lengthening its
-driver's input net, and sign-off found port registers up to 1.95 ns from
-the mean, register clock pins at 243 ps at tt and a copy's input at 2.64 ns
-at ss. The ECO rounds add no clock cell since; the slow branch pins that the
-tree stage's trial route lists (30 nets) remain to be buffered at the tree
-stage with even levels.
+ECO rounds copied 182 clock drivers where the extraction showed pins over
+0.45 ns at ss, the copies cascaded, and sign-off found port registers up to
+1.95 ns from the mean and register clock pins at 243 ps at tt. Most of its
+slow clock nets came from wrapper branches whose roots stood inside their
+own SRAMs, with trees that straddled them. The ECO rounds add no clock cell
+since, and the banded tree above took the trial route's slow clock nets
+from 30 to 3 (run 15). On run 15's extracted route no clock-tree pin is
+over 0.5 ns at ss.
 
 Both SDCs hold every pin of the clock trees to 0.5 ns of slew
 (``set_max_transition -clock_path``) and every other pin to 1.0 ns, inside
@@ -1167,18 +1167,23 @@ the worst pin per class of clock net (trunk, branch, gate, leaf), and fails
 ``make signoff`` on any pin over 0.5 ns.
 
 The plan puts a double-width, double-spacing rule (``clock_double``, made
-with ``create_ndr`` and given with ``assign_ndr``) on every clock net above
-the leaves, from the pins through the trunk, feeds, branch levels and gates.
-The tree is built without the builder's own rule, because ``repair_timing``
-after a tree that carries one stops (ODB-0445), so the tree stage gives the
-rule at its end, after its repairs, to 436 nets (the delay-chain links
-within 20 um excepted). The global route could not hold it on this
-placement: with the rule on every layer, on met3 to met5 only, and as double
-spacing alone, trial routes overflowed and the router dropped it (GRT-0273)
-from 28 to 37 nets and more, trunk, feed and wrapper-branch nets among them,
-before they were stopped. The global route stage therefore takes the rule
-off, and the clock nets route at the default rule on met3 and met4. Where the
-overflow lay was not mapped, and the rule stays an open item.
+with ``create_ndr`` and given with ``assign_ndr``) on met3 to met5 of every
+clock net above the leaves, from the pins through the trunk, feeds, branch
+levels and gates. The tree is built without the builder's own rule, because
+``repair_timing`` after a tree that carries one stops (ODB-0445), so the tree
+stage gives the rule at its end, after its repairs, to 431 nets (the
+delay-chain links within 20 um excepted). The global route stage takes it
+off for its repairs and puts it back after the incremental route, because
+repair next to ruled nets has stopped with GRT-0183. In run 14 the global
+route overflowed and dropped the rule from 28 to 37 nets, trunk, feed and
+wrapper-branch nets among them, where the feeds crowded the channels. With
+the banded tree and the spur it dropped the rule from the guides of three
+feeds (GRT-0273), and the detailed route put it on all 431 nets, clean,
+with 94,228 um of wire at the rule's width and 922 um tapered to the
+default width next to pins (run 15, ``make check-clock-rule``). The ECO
+rounds keep the rule and route the ruled nets afresh, because the second
+round's detailed route ripped up ruled nets next to its new wires and could
+not rebuild them from their old wires (DRT-0206 on about 95 nets).
 
 In ``shift`` both clock ports carry the scan clock, and ``scan_en`` holds
 every gate open while the chains shift. ``scan_en`` is buffered at placement

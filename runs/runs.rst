@@ -23,6 +23,7 @@ Run  Commit    Stage reached           WNS (ns)               TNS (ns)  Hold (ns
 12   8e2019b   full sign-off, clean    +0.721 (shift +0.735)  0         +0.078          0         0        630,178     r12_release_1_2.rst, release 1.2, SIGNOFF PASS
 13   b13a295   detailed routing        +0.301 (flow)          0         -0.337 (flow)   0         not run  not read    r13_release_2_0_development.rst, working build, tree and rule attempts
 14   9c65235   full sign-off, resumed  +0.516 (shift +0.828)  0         +0.050          0         0        667,810     r14_release_2_0_record.rst, SIGNOFF FAIL (routing, clocks, electrical)
+15   11fedce   sign-off, ECO by hand   +1.026 (shift +0.924)  0         +0.036          0         0        657,696     r15_banded_clock_tree.rst, working build, SIGNOFF FAIL (electrical, record)
 ===  ========  ======================  =====================  ========  ==============  ========  =======  ==========  ================================================
 
 Area is standard-cell area without macros (1,519,579 um2 for the six SRAMs).

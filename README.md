@@ -15,17 +15,19 @@ Release 2.0 re-implements the release 1.2 RTL from scratch on the same
 outline and pins (see *Release 2.0* below). Its first clean build and
 sign-off, run 14 (`make signoff SIGNOFF_FLAGS=--record` on a clean clone with
 an empty `HOME`, commit 9c65235), ended in `SIGNOFF FAIL hull_eq (not signed
-off): 26 passed; failed: routing, clocks, electrical`: 124 nets on met5, the
-ECO rounds' clock-driver copies cascading into slow clock nets (2.64 ns at
-ss), port registers up to 1.95 ns from the clock's mean and register clock
-pins at 243 ps at tt. Two fixes followed that run and have not been run
-(clock nets back on met3 and met4, no clock copies in the ECO rounds), and
-the tree stage's remaining slow clock pins stay open, so release 2.0 needs
-more work before a release run. The record (`runs/signoff.csv`) and the
-targets table below stay release 1.2's; run 14's figures are in
-`runs/r14_release_2_0_record.rst` and in *Release 2.0*.
+off): 26 passed; failed: routing, clocks, electrical`. Run 15 rebuilt the
+clock tree in bands between the macro rows and routed the double-width
+clock rule clean on all 431 nets above the leaves. Its layout, finished by
+hand after a fix in the ECO rounds, ended in `SIGNOFF FAIL hull_eq (not
+signed off): 28 passed; failed: electrical, record`: clocks, slack,
+routing, DRC and LVS pass, 16 data pins stay over the 1.0 ns slew limit at
+ss, and the record holds release 1.2's area and power. Release 2.0 needs a
+flow fix for those pins, a record run and a release run. The record
+(`runs/signoff.csv`) and the targets table below stay release 1.2's; run
+14's figures are in `runs/r14_release_2_0_record.rst`, run 15's in
+`runs/r15_banded_clock_tree.rst` and in *Release 2.0*.
 
-<img src="runs/r14_release_2_0_record.png" width="240" alt="routed release 2.0 candidate of run 14, with the clock-tree cells in magenta and the spare groups in black">
+<img src="runs/r15_banded_clock_tree.png" width="240" alt="release 2.0 candidate of run 15 after its first ECO round, with the clock-tree cells in magenta and the spare groups in black">
 
 ## Release 2.0
 
@@ -40,14 +42,16 @@ at their cause the layout weaknesses that releases 1.1 and 1.2 listed:
   edge of the cell tables). `flow/clock_report.tcl` measures every pin of
   both trees, in both modes at all three corners, and fails `make signoff` on
   a pin over.
-- The tree stage builds cluster feeds, feeds that start beside the trunk's
-  end, SRAM pin drivers fed halfway from their wrapper root, and judges its
+- The tree stage cuts the die into bands at the middles of the macro rows,
+  so that no branch, gated region or leaf cluster straddles an SRAM. Feeds
+  run along the channels from the nearest trunk buffer, a spur of the trunk
+  carries the southern feeds through the channels, and the stage judges its
   nets on a trial global route, where it copies slow leaves at their own
-  level, lifts late port registers a level and gives a slow clock gate the
-  next drive. The ECO rounds add no clock cell.
-- The tree stage gives clock nets above the leaves a double-width,
-  double-spacing rule after its repairs, but the global route could not
-  hold it, and takes it off (see Open items).
+  level and moves early and late port registers onto copies of their leaf or
+  its parent. The ECO rounds add no clock cell.
+- The tree stage gives the 431 clock nets above the leaves a double-width,
+  double-spacing rule after its repairs, and the global and detailed routes
+  keep it (94,228 um at the rule's width in run 15, `make check-clock-rule`).
 - 76 groups of spare cells on a 200 um grid, with scan flops in the `clk`
   chains (specification, *Spare cells*).
 - The ECO rounds read the SDC after the parasitics. Read before them, the SDC
@@ -66,21 +70,22 @@ Releases 1.1 and 1.2 stay buildable from their commits: check out 9ac135e
 (release 1.1) or 8e2019b (release 1.2, which rebuilds release 1.1 first in
 `build/release_1_1`) and run `make signoff THREADS=8` there.
 
-Run 14 against release 1.2 (sign-off figures; run 14 did not pass):
+Runs 14 and 15 against release 1.2 (sign-off figures; neither passed, and
+run 15's last steps ran by hand):
 
-| Item | Release 1.2 (run 12) | Run 14 (commit 9c65235) |
-|---|---|---|
-| Sign-off | SIGNOFF PASS, 31 passed | SIGNOFF FAIL, 26 passed; routing, clocks, electrical failed |
-| Setup func ss / shift ss | +0.721 / +0.735 ns | +0.516 / +0.828 ns |
-| Hold ff / tt | +0.078 / +0.110 ns | +0.050 / +0.019 ns |
-| Port registers about the mean, func ss | 0.481 ns | 1.952 ns (limit 0.5) |
-| Register clock-pin slew at tt | 143 ps | 243 ps, 18 pins over 150 |
-| `clk` mean arrival at ss / whole-tree skew | 5.74 / 1.92 ns | 6.26 / 2.81 ns |
-| Cell area | 630,178 um2 | 667,810 um2 (+6.0%), 9,509 um2 of it spares |
-| Power at tt / clock group | 91.3 / 16.6 mW | 97.3 / 22.5 mW |
-| Spare cells | none | 684 in 76 groups |
-| Scan chains | 898 flops at most | 909 at most, 6,725 flops, shift simulation passes |
-| DRC, LVS, antennas, IR drop | clean, 0.044% | clean, 0.044% |
+| Item | Release 1.2 (run 12) | Run 14 (commit 9c65235) | Run 15 (working build, 11fedce) |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS, 31 passed | FAIL, 26 passed; routing, clocks, electrical | FAIL, 28 passed; electrical (16 data pins), record |
+| Setup func ss / shift ss | +0.721 / +0.735 ns | +0.516 / +0.828 ns | +1.026 / +0.924 ns |
+| Hold ff / tt | +0.078 / +0.110 ns | +0.050 / +0.019 ns | +0.036 / +0.043 ns |
+| Port registers about the mean, func ss / tt / ff | 0.481 / 0.271 / 0.170 ns | 1.952 / 1.023 ns / not read | 0.339 / 0.218 / 0.153 ns |
+| Register clock-pin slew at tt | 143 ps | 243 ps, 18 pins over 150 | 140 ps |
+| `clk` mean arrival at ss / whole-tree skew | 5.74 / 1.92 ns | 6.26 / 2.81 ns | 5.27 / 1.36 ns |
+| Cell area | 630,178 um2 | 667,810 um2 (+6.0%) | 657,696 um2 (+4.4%), 9,509 um2 of it spares |
+| Power at tt / clock group | 91.3 / 16.6 mW | 97.3 / 22.5 mW | 93.4 / 18.7 mW |
+| Clock rule above the leaves | none | taken off | 431 nets, 94,368 um at the rule's width |
+| Spare cells | none | 684 in 76 groups | 684 in 76 groups |
+| DRC, LVS, antennas, IR drop | clean, 0.044% | clean, 0.044% | clean, 0.044% |
 
 ## Release 1.2
 
@@ -158,8 +163,9 @@ stage, skipped where its inputs' content is unchanged), three ECO rounds,
 the final views and the GDS, and then `signoff run` on the result, the own
 checks (cell list, floorplan, scan shift on the final netlist, four-state
 simulation, RTL assertions, the clock report per mode and corner, the spare
-list, the scan-connection wire report and the report of hold cells on port
-paths), the hand-off views with their check against the pin table of release
+list, the scan-connection wire report, the report of hold cells on port
+paths and the routed wire of the clock nets with the double-width rule), the
+hand-off views with their check against the pin table of release
 1.2, and each own check's bad input. It fails if any part fails. The flow
 repeats exactly at a fixed thread count, so the results quoted here are at
 eight threads.
@@ -185,7 +191,8 @@ each view.
 
 Other targets: `make place` (flow through detailed placement),
 `make check-spares` (every spare cell with its place, and the cell area with
-and without them), `make cases` regenerates the test vectors from the model,
+and without them), `make check-clock-rule` (the ruled clock nets' wire at
+the rule's width and tapered, from a DEF of the final layout), `make cases` regenerates the test vectors from the model,
 `bash scripts/bench/throughput.sh` measures the burst interval at BMU_COUNT
 4, 8 and 16, `python3 scripts/size/unit_cells.py` counts cells by unit.
 
@@ -212,44 +219,51 @@ sky130A PDK with sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
 ## Open items
 
 Release 2.0 is not signed off: run 14 failed sign-off's routing, clocks and
-electrical checks (see Status), and the fixes made after it have not been
-run. What else remains, with its reason:
+electrical checks (see Status), and run 15, which rebuilt the clock tree
+after it, stopped in its second ECO round before any sign-off. What else
+remains, with its reason:
 
-- The double-width, double-spacing rule on clock nets above the leaves is
-  made and assigned by the tree stage, but the global route could not hold
-  it on this placement. With the rule on every layer, on met3 to met5 only,
-  and as double spacing alone, trial routes overflowed and the router
-  dropped it net by net (GRT-0273), trunk, feed and wrapper-branch nets among
-  them, and the runs were stopped. The global route stage takes the rule off,
-  and the clock nets route at the default rule on met3 and met4. Where the
-  overflow lay was not mapped (run 13).
-- The tree stage left clock pins that its trial route put over 0.4 ns
-  (non-register pins) to the ECO rounds, which copied their drivers where the
-  extraction showed over 0.45 ns at ss: 96 copies in the first round and 86
-  in the second (run 14), each listed in the round's report. Each copy
-  lengthened its driver's input net, so the copies cascaded, and they were
-  removed from the ECO rounds after run 14. The tree stage's trial route
-  still lists 30 clock nets with pins over its limits (0.4 ns on branch
-  pins, 0.19 ns on register pins at ss), mostly on the builder's branch
-  nets of the SRAM wrappers and the north branch; these need buffering at
-  the tree stage that keeps each branch's levels even.
-- Release 2.0's own targets are missed in run 14, on one attempt each: clock
-  pins 243 ps at tt (135 ps asked), port registers 1.95 ns from the mean at
-  ss (0.45 ns asked), `clk` mean arrival 6.26 ns at ss (under 5.74 ns
-  asked), cell area +6.0% (1% asked), power 97.3 mW with 22.5 mW in the
-  clock group (at most 91.3 mW asked), setup +0.516 ns at ss (at most 0.1 ns
-  under +0.721 asked). The tree stage's added buffers (cluster feeds, leaf
-  copies, SRAM feeds, trunk and feed stages every 350 um) and the ECO's 182
-  clock copies add to the clock group; how much each adds was not measured.
-  Scan connections improved: 230,547 um of hops, the longest 2,038 um
-  (release 1.2: 255,560 um, longest 2,577 um). Cell area without the spares
-  is 658,298 um2.
+- The ECO rounds route the 431 ruled clock nets afresh in every round. Left
+  with their wires, the second round's detailed route ripped some of them up
+  next to its new wires and stopped with `DRT-0206` on about 95 of them,
+  whatever the rule's state (run 15). Routing them afresh passed in the
+  second round; it costs router time and lets the clock wires change from
+  round to round, and it has not yet run in a complete `make signoff`.
+- The tree stage's trial route leaves 3 clock nets over its limits (run
+  15): the `pclk` port's own net (0.58 ns on the flow's view, 0.20 ns in run
+  14's sign-off extraction), the north branch's root net (0.465 ns) and a
+  wrapper leaf (0.40 ns). On the extracted route no clock-tree pin is over
+  0.5 ns at ss. The global route dropped the rule from the guides of three
+  feeds (GRT-0273); the detailed route still routed all 431 nets at the
+  rule's width, with 922 um tapered next to pins.
+- Sign-off's electrical check fails on 16 data pins over the 1.0 ns slew
+  limit at ss in run 15 (worst `_52589_/B1`, 1.639 ns), long nets that the
+  ECO rounds' slew repair left; at 1.5 ns, release 1.2's limit, they would
+  pass. The ECO's drive round is to take them.
+- Release 2.0's own targets in run 15 (one attempt on this tree): port
+  registers 0.339 ns at ss (0.45 asked, met), `clk` mean 5.27 ns at ss
+  (under 5.74 asked, met), setup +1.026 ns (met); missed are register clock
+  pins at 140 ps at tt (135 ps asked; the worst is a spare flop's pin on its
+  nearest leaf), hold at ff +0.036 ns (at least +0.048 asked; an SRAM
+  address pin), cell area +4.4% (+2.9% without the spares; 1% asked) and
+  power 93.4 mW with 18.7 mW in the clock group (at most 91.3 mW asked). The
+  balance's delay stages, the feeds and the cluster feeds add to the clock
+  group; how much each adds was not measured. Run 14's scan connections
+  were 230,547 um of hops, the longest 2,038 um (release 1.2: 255,560 um,
+  longest 2,577 um); run 15's were not read.
 - Run 14's own checks failed in three places: the clock report (115
   clock-tree pins over 0.5 ns at ss), the hand-off check (the abstract's
   met5 clock wires, reverted since) and the report of hold cells on port
-  paths (37 of 102 not needed at ff; not traced, but the ECO rounds
-  repaired hold after their clock copies had moved clock arrivals, by up to
-  1.5 ns of hold at ss before the third round's repair).
+  paths (37 of 102 not needed at ff). Run 14's databases show that the tree
+  stage's hold repair put in 36 of the 37 and that the ECO rounds' clock
+  copies (removed since) then moved `clk`'s mean 0.066 ns later at ff, which
+  freed 26 of them. About ten more had 0.004 to 0.042 ns of slack without
+  the cell in the repair's own view, inside its 0.08 ns margin. The report
+  now counts a cell as needed while its path would fall below the ECO's
+  hold margin of 0.05 ns without it. It was not run on a release 2.0 layout
+  since, and it runs in `func` only: in `shift`, two cells on `scan_en`
+  share one path with 0.586 ns of slack, and the report, which judges each
+  cell alone, would flag both where only one can go.
 - The window rule still picks a sidelobe window when the channel sits at
   an end of the offset range: 11 of 30,000 noise-free model bursts (0.04%),
   and 0.15% with one antenna dead or both identical. One burst of the model's
