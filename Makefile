@@ -90,7 +90,7 @@ route: global_route
 # Each ECO round extracts the layout that it starts from with the sign-off rules, one corner a
 # session. The first round starts from the routed layout, and each later one from the one before.
 # The first two repair timing and slew; the third mends only the long wires left. No round adds a
-# clock cell.
+# clock cell. The fourth argument names inputs that only one round reads.
 ECO_CORNERS := ss_100C_1v60 ff_n40C_1v95
 define eco_round
 	@for corner in $(ECO_CORNERS); do \
@@ -99,7 +99,7 @@ define eco_round
 			-- env CORNER=$$corner ECO_INPUT=$(1) ECO_OUTPUT=$(2) $(OPENROAD) flow/eco_parasitics.tcl || exit 1; \
 	done
 	@$(STAGE) $(2) $(FLOW)/$(2).odb -- flow/eco.tcl constraints/func.sdc constraints/shift.sdc $(OPENROAD_INPUTS) \
-		$(FLOW)/$(1).odb $(foreach corner,$(ECO_CORNERS),$(FLOW)/$(2)_parasitics/$(corner).spef) \
+		$(FLOW)/$(1).odb $(foreach corner,$(ECO_CORNERS),$(FLOW)/$(2)_parasitics/$(corner).spef) $(4) \
 		-- env ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_MODE=$(3) $(OPENROAD) flow/eco.tcl
 endef
 eco: route
@@ -107,7 +107,7 @@ eco: route
 eco2: eco
 	$(call eco_round,eco,eco2,timing)
 eco3: eco2
-	$(call eco_round,eco2,eco3,drive)
+	$(call eco_round,eco2,eco3,drive,flow/eco_drive.tcl)
 
 final: eco3
 	@$(STAGE) final $(FLOW)/final.odb -- flow/final.tcl constraints/func.sdc $(OPENROAD_INPUTS) $(FLOW)/eco3.odb \
