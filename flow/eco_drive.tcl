@@ -8,9 +8,14 @@
 # repairs of the earlier rounds and mends the nets that its own extraction shows over 80% of the
 # SDC's slew limit at a pin, or over a capacitance limit: a buf_8 next to the driver takes the
 # loads that lie more than 100 um from the driver (all of them if none does) on the extracted
-# net, and the driver keeps the near loads on a new net. The edit drops the net's parasitics, so
-# its extracted wire capacitance is set on it as a load for the timing that follows in this
-# session.
+# net, and the driver keeps the near loads on a new net. A strong driver alone does not mend a
+# wire whose own resistance makes the slew: release 2.0's run 15 left two such nets, routed
+# about 2 mm round the sample and state SRAMs, at 1.44 and 1.64 ns at ss after this round. So the
+# round reads the routed wire of each net, and where the wire from the driver to its farthest
+# load is longer than the repeater spacing, buf_8 repeaters go on that wire at equal steps of at
+# most that spacing, each taking the loads whose wire passes through it. The edit drops the
+# net's parasitics, so its extracted wire capacitance, shared among the new nets by their wire
+# length, is set on them as loads for the timing that follows in this session.
 set handle [open constraints/func.sdc]
 if {![regexp {set_max_transition\s+([0-9.]+)\s+\[current_design\]} [read $handle] -> sdc_slew_limit]} {
     error "constraints/func.sdc sets no max transition on the design"
@@ -47,15 +52,216 @@ foreach line [split $violations \n] {
 }
 set ss_scene [sta::find_scene ss]
 set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+set repeater_spacing [expr {700 * $dbu}]
+set join_distance [expr {1 * $dbu}]
+
+# The routed wire of a net as a graph: the ends of its segments, merged where they lie within
+# join_distance of each other, and split where one lies on another segment (a branch), with the
+# shortest wire distance from the node nearest the driver to every node. The wire reaches a pin
+# through the pin's own shapes, which the wire does not hold, so the nodes that lie on a cell of
+# the net are joined. Returns a dict with the
+# node points, each node's distance and predecessor, or an empty dict for a net without wire.
+proc wire_graph {net driver_x driver_y} {
+    global join_distance
+    set wire [$net getWire]
+    if {$wire eq "NULL" || $wire eq ""} {
+        return {}
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    # A branch starts at a junction, the point of an earlier shape, which it names by id.
+    set segments {}
+    set previous {}
+    set points {}
+    while {1} {
+        set opcode [$decoder next]
+        if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+        if {$opcode == $odb::dbWireDecoder_JUNCTION} {
+            set junction [$decoder getJunctionValue]
+            set previous [expr {[dict exists $points $junction] ? [dict get $points $junction] : {}}]
+        } elseif {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_SHORT} {
+            set previous {}
+        } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+            set point [lrange [$decoder getPoint] 0 1]
+            dict set points [$decoder getJunctionId] $point
+            if {[llength $previous] && $previous ne $point} {
+                lappend segments [concat $previous $point]
+            }
+            set previous $point
+        } elseif {$opcode == $odb::dbWireDecoder_VIA || $opcode == $odb::dbWireDecoder_TECH_VIA} {
+            if {[llength $previous]} {
+                dict set points [$decoder getJunctionId] $previous
+            }
+        }
+    }
+    if {![llength $segments]} {
+        return {}
+    }
+    # Nodes: segment ends, merged within join_distance.
+    set nodes {}
+    foreach segment $segments {
+        lassign $segment x1 y1 x2 y2
+        foreach {x y} [list $x1 $y1 $x2 $y2] {
+            set found -1
+            set index 0
+            foreach node $nodes {
+                if {abs([lindex $node 0] - $x) + abs([lindex $node 1] - $y) <= $join_distance} {
+                    set found $index
+                    break
+                }
+                incr index
+            }
+            if {$found < 0} {
+                lappend nodes [list $x $y]
+            }
+        }
+    }
+    # Edges: each segment from end to end through every node that lies on it.
+    set count [llength $nodes]
+    set edges [lrepeat $count {}]
+    foreach segment $segments {
+        lassign $segment x1 y1 x2 y2
+        set on {}
+        set index 0
+        foreach node $nodes {
+            lassign $node x y
+            if {$x1 == $x2} {
+                set lateral [expr {abs($x - $x1)}]
+                set along [expr {($y - min($y1, $y2))}]
+                set span [expr {abs($y2 - $y1)}]
+            } else {
+                set lateral [expr {abs($y - $y1)}]
+                set along [expr {($x - min($x1, $x2))}]
+                set span [expr {abs($x2 - $x1)}]
+            }
+            if {$lateral <= $join_distance && $along >= -$join_distance && $along <= $span + $join_distance} {
+                lappend on [list $along $index]
+            }
+            incr index
+        }
+        set on [lsort -real -index 0 $on]
+        for {set i 1} {$i < [llength $on]} {incr i} {
+            lassign [lindex $on [expr {$i - 1}]] along_a a
+            lassign [lindex $on $i] along_b b
+            if {$a == $b} continue
+            set length [expr {abs($along_b - $along_a)}]
+            lset edges $a [concat [lindex $edges $a] [list $b $length]]
+            lset edges $b [concat [lindex $edges $b] [list $a $length]]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        set inside {}
+        set index 0
+        foreach node $nodes {
+            lassign $node x y
+            if {$x >= [$box xMin] - $join_distance && $x <= [$box xMax] + $join_distance &&
+                $y >= [$box yMin] - $join_distance && $y <= [$box yMax] + $join_distance} {
+                lappend inside $index
+            }
+            incr index
+        }
+        for {set i 1} {$i < [llength $inside]} {incr i} {
+            set a [lindex $inside 0]
+            set b [lindex $inside $i]
+            lset edges $a [concat [lindex $edges $a] [list $b 0.0]]
+            lset edges $b [concat [lindex $edges $b] [list $a 0.0]]
+        }
+    }
+    # Shortest wire distances from the node nearest the driver.
+    set source [nearest_node $nodes $driver_x $driver_y]
+    set distance [lrepeat $count 1e18]
+    set before [lrepeat $count -1]
+    set done [lrepeat $count 0]
+    lset distance $source 0.0
+    while {1} {
+        set best -1
+        for {set i 0} {$i < $count} {incr i} {
+            if {![lindex $done $i] && [lindex $distance $i] < 1e18 && ($best < 0 || [lindex $distance $i] < [lindex $distance $best])} {
+                set best $i
+            }
+        }
+        if {$best < 0} break
+        lset done $best 1
+        foreach {next length} [lindex $edges $best] {
+            set through [expr {[lindex $distance $best] + $length}]
+            if {$through < [lindex $distance $next]} {
+                lset distance $next $through
+                lset before $next $best
+            }
+        }
+    }
+    return [dict create nodes $nodes distance $distance before $before]
+}
+proc nearest_node {nodes x y {distance {}}} {
+    set best -1
+    set best_gap 0
+    set index 0
+    foreach node $nodes {
+        if {[llength $distance] && [lindex $distance $index] >= 1e18} {
+            incr index
+            continue
+        }
+        set gap [expr {abs([lindex $node 0] - $x) + abs([lindex $node 1] - $y)}]
+        if {$best < 0 || $gap < $best_gap} {
+            set best $index
+            set best_gap $gap
+        }
+        incr index
+    }
+    return $best
+}
+# The nodes from the driver to a node, the node last.
+proc wire_path {graph node} {
+    set path {}
+    while {$node >= 0} {
+        set path [linsert $path 0 $node]
+        set node [lindex [dict get $graph before] $node]
+    }
+    return $path
+}
+proc new_buffer {name x y} {
+    global block buffer_master
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
 set drives 0
 dict for {name net} $long_nets {
     set wire_cap [[sta::find_net $name] wire_capacitance $ss_scene max]
     set driver [$net getFirstOutput]
     lassign [[$driver getInst] getLocation] driver_x driver_y
+    lassign [$driver getAvgXY] - pin_x pin_y
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {$iterm ne $driver} {
+            lappend loads $iterm
+        }
+    }
+    # The wire distance from the driver to each load, and the farthest load.
+    set graph [wire_graph $net $pin_x $pin_y]
+    set far_node -1
+    set far_length 0
+    set load_nodes {}
+    if {[llength $graph]} {
+        foreach iterm $loads {
+            lassign [$iterm getAvgXY] - x y
+            # The nearest node that the driver reaches, in case a stub of the pin is not read.
+            set node [nearest_node [dict get $graph nodes] $x $y [dict get $graph distance]]
+            dict set load_nodes $iterm $node
+            set length [lindex [dict get $graph distance] $node]
+            if {$length > $far_length} {
+                set far_length $length
+                set far_node $node
+            }
+        }
+    }
+    # Loads near the driver, and the first buffer, as before.
     set near {}
     set far {}
-    foreach iterm [$net getITerms] {
-        if {$iterm eq $driver} continue
+    foreach iterm $loads {
         lassign [[$iterm getInst] getLocation] load_x load_y
         if {abs($load_x - $driver_x) + abs($load_y - $driver_y) <= 100 * $dbu} {
             lappend near $iterm
@@ -67,20 +273,91 @@ dict for {name net} $long_nets {
         set far $near
         set near {}
     }
-    set buffer [odb::dbInst_create $block $buffer_master drive_${eco_output}_[incr drives]]
-    $buffer setLocation $driver_x $driver_y
-    $buffer setPlacementStatus PLACED
+    set buffer [new_buffer drive_${eco_output}_[incr drives] $driver_x $driver_y]
     set near_net [odb::dbNet_create $block [$buffer getName]_in]
     $driver disconnect
     $driver connect $near_net
-    foreach iterm $near {
-        $iterm disconnect
-        $iterm connect $near_net
-    }
     [$buffer findITerm A] connect $near_net
-    [$buffer findITerm X] connect $net
-    set_load $wire_cap [sta::find_net $name]
-    puts $eco_report "long wire: $name, [format %.1f [expr {$wire_cap * 1e15}]] fF of wire, [llength $far] loads on [$buffer getName], [llength $near] near the driver"
+    set repeaters [expr {$far_node < 0 ? 0 : int(ceil($far_length / double($repeater_spacing))) - 1}]
+    if {$repeaters < 1} {
+        foreach iterm $near {
+            $iterm disconnect
+            $iterm connect $near_net
+        }
+        [$buffer findITerm X] connect $net
+        set_load $wire_cap [sta::find_net $name]
+        set wire_text [expr {$far_node < 0 ? "wire not read" : "[format %.0f [expr {$far_length / $dbu}]] um to the farthest load"}]
+        puts $eco_report "long wire: $name, [format %.1f [expr {$wire_cap * 1e15}]] fF of wire, $wire_text, [llength $far] loads on [$buffer getName], [llength $near] near the driver"
+        continue
+    }
+    # Repeaters on the wire to the farthest load, at equal steps.
+    set path [wire_path $graph $far_node]
+    set distances [dict get $graph distance]
+    set nodes [dict get $graph nodes]
+    set stages [list $buffer]
+    set stage_ends {}
+    set places {}
+    for {set k 1} {$k <= $repeaters} {incr k} {
+        set at [expr {$k * $far_length / double($repeaters + 1)}]
+        for {set i 1} {$i < [llength $path]} {incr i} {
+            set u [lindex $path [expr {$i - 1}]]
+            set v [lindex $path $i]
+            if {[lindex $distances $v] >= $at} break
+        }
+        lassign [lindex $nodes $u] ux uy
+        lassign [lindex $nodes $v] vx vy
+        set span [expr {[lindex $distances $v] - [lindex $distances $u]}]
+        set fraction [expr {$span > 0 ? ($at - [lindex $distances $u]) / $span : 0.0}]
+        set x [expr {$ux + $fraction * ($vx - $ux)}]
+        set y [expr {$uy + $fraction * ($vy - $uy)}]
+        set repeater [new_buffer repeat_${eco_output}_${drives}_$k $x $y]
+        lappend stages $repeater
+        lappend stage_ends $v
+        lappend places "[format %.0f [expr {$x / $dbu}]] [format %.0f [expr {$y / $dbu}]]"
+    }
+    # Each load goes to the last stage whose wire node lies on its own wire from the driver; the
+    # near loads that no repeater leads to stay with the driver.
+    set stage_loads [lrepeat [llength $stages] {}]
+    foreach iterm $loads {
+        set load_path [wire_path $graph [dict get $load_nodes $iterm]]
+        set stage 0
+        for {set k 1} {$k <= $repeaters} {incr k} {
+            if {[lindex $stage_ends [expr {$k - 1}]] in $load_path} {
+                set stage $k
+            }
+        }
+        if {$stage == 0 && $iterm in $near} {
+            $iterm disconnect
+            $iterm connect $near_net
+        } else {
+            lset stage_loads $stage [concat [lindex $stage_loads $stage] [list $iterm]]
+        }
+    }
+    for {set k 0} {$k <= $repeaters} {incr k} {
+        set stage [lindex $stages $k]
+        if {$k == $repeaters} {
+            set stage_net $net
+        } else {
+            set stage_net [odb::dbNet_create $block [$stage getName]_out]
+        }
+        foreach iterm [lindex $stage_loads $k] {
+            $iterm disconnect
+            $iterm connect $stage_net
+        }
+        [$stage findITerm X] connect $stage_net
+        if {$k < $repeaters} {
+            [[lindex $stages [expr {$k + 1}]] findITerm A] connect $stage_net
+        }
+    }
+    for {set k 0} {$k <= $repeaters} {incr k} {
+        set stage_net [[[lindex $stages $k] findITerm X] getNet]
+        set_load [expr {$wire_cap / ($repeaters + 1)}] [sta::find_net [$stage_net getName]]
+    }
+    set counts {}
+    foreach stage_load $stage_loads {
+        lappend counts [llength $stage_load]
+    }
+    puts $eco_report "long wire: $name, [format %.1f [expr {$wire_cap * 1e15}]] fF of wire, [format %.0f [expr {$far_length / $dbu}]] um to the farthest load, [$buffer getName] and $repeaters repeaters at [join $places {, }], loads per stage [join $counts { }]"
 }
 dict for {name reason} $skipped {
     puts $eco_report "over 80% of the slew limit, not mended: $name, $reason"
