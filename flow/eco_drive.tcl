@@ -26,12 +26,23 @@ sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
 set violations [sta::redirect_string_end]
 set_max_transition $sdc_slew_limit [current_design]
+# The SRAM pins have the kit's own slew limit of 0.04 ns, which every SRAM input is over, so an
+# SRAM pin counts only where its slew is over 80% of the SDC's limit (in run 16, a data input at
+# 1.013 ns at ss that an earlier form of this round skipped with every other SRAM pin).
 set long_nets {}
 set skipped {}
+set section ""
 foreach line [split $violations \n] {
+    if {[string trim $line] in {"max slew" "max capacitance"}} {
+        set section [string trim $line]
+        continue
+    }
     if {![string match *VIOLATED* $line]} continue
-    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} [string trim $line] -> pin_name]} {
+    if {![regexp {^(\S+)\s+\S+\s+(\S+)\s+\S+\s+\(VIOLATED\)$} [string trim $line] -> pin_name value]} {
         error "unparsed line of the slew and capacitance report: $line"
+    }
+    if {$section eq ""} {
+        error "a line of the slew and capacitance report before any section: $line"
     }
     if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name]} {
         dict set skipped $pin_name "a port"
@@ -41,7 +52,7 @@ foreach line [split $violations \n] {
     if {$inst eq "NULL"} {
         error "no instance $inst_name in the database"
     }
-    if {[[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] isBlock] && ($section ne "max slew" || $value <= 0.8 * $sdc_slew_limit)} continue
     set net [[$inst findITerm $term_name] getNet]
     set driver [$net getFirstOutput]
     if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || $driver eq "NULL" || [[$driver getInst] isDoNotTouch]} {
