@@ -174,7 +174,7 @@ The sign-off compares its figures with `runs/signoff.csv`. The tool renews
 that record only in a run of its own: `make signoff SIGNOFF_FLAGS=--record`,
 or `signoff run signoff/hull_eq.toml --record` on a built tree. The SRAM pin
 reasons in `signoff/hull_eq.toml` are then renewed from that run with
-`python3 scripts/signoff/macro_pin_reasons.py build/signoff/full`. A
+`python3 scripts/signoff/macro_pin_reasons.py build/signoff/full --label "run N"`. A
 release is `make signoff SIGNOFF_FLAGS=--release` on the commit that holds
 the record, from an empty `build/` and `HOME`.
 
