@@ -237,9 +237,10 @@ Release 2.0 lays out the release 1.2 RTL afresh. The rows below are the
 weaknesses that releases 1.1 and 1.2 listed (V1 to V5) and the findings of
 the release 2.0 plan's review (R1 to R5 of that review, written 2.0-R1 to
 2.0-R5 here to keep them apart from the rows above). Results are those
-of run 14, the first clean build and sign-off of release 2.0 (commit
-9c65235), which ended in SIGNOFF FAIL, or of the working build (runs 13 and
-15) where the row says so. Run 15's last steps ran by hand.
+of run 17, the release run of release 2.0 (a clean ``make signoff
+SIGNOFF_FLAGS=--release`` of commit 000d6a1, SIGNOFF PASS), unless the row
+names an earlier run: run 14 was the first clean build (SIGNOFF FAIL) and
+runs 13 and 15 ran in the working build.
 
 .. list-table::
    :header-rows: 1
@@ -264,7 +265,7 @@ of run 14, the first clean build and sign-off of release 2.0 (commit
        extraction still shows a pin over 0.45 ns.
      - ``flow/clock_report.tcl`` in both modes at three corners, and its bad
        input; sign-off's electrical check
-     - fails in run 14: sign-off finds 50 pins over the slew limits at ss, the worst an ECO clock copy's input at 2.643 ns; the clock report fails on release 1.1's layout (1.285 ns at ss, 244 pins over 0.5 ns) and on its bad input. Run 15 (banded tree, no ECO copies, last steps by hand): sign-off's clocks check passes, its electrical check fails on 16 data pins over 1.0 ns and on no clock pin; the clock report in ``func`` at ss and tt finds no clock-tree pin over 0.5 ns
+     - passes in run 17: the clock report finds no clock-tree pin over 0.5 ns in either mode at any corner (worst 0.427 ns at ss, branch; trunk 0.282, gate 0.244, leaf 0.217 ns), and sign-off's electrical check finds no pin over a limit; the report fails on its bad input (a leaf driver made clkbuf_1, 2.142 ns) and on release 1.1's layout (1.285 ns). Run 14 had failed with 50 pins over at ss
    * - V2
      - Clock leaves were copied after routing (58 in release 1.1's ECO, 37
        in release 1.2's functional ECO), because the placement estimate
@@ -275,7 +276,7 @@ of run 14, the first clean build and sign-off of release 2.0 (commit
        where the extraction shows a pin over 0.45 ns, each listed with its pin
        and slew.
      - the ECO rounds' reports (``build/flow/eco.rpt``, ``eco2.rpt``)
-     - fails in run 14: the ECO rounds copied 96 and 86 drivers, each listed, and the copies cascaded; removed since. Run 15's first ECO round added no clock cell
+     - passes in run 17: the three ECO rounds add 304 cells and resize 259, listed in their reports; none of them drives a clock net (67 resized registers have their clock pin on one), read from the final database. Run 14's rounds had copied 96 and 86 clock drivers
    * - V3
      - Margins were thin: port registers 19 ps inside the 0.5 ns bar at ss,
        register clock-pin slew 7 ps inside 150 ps at tt.
@@ -283,7 +284,7 @@ of run 14, the first clean build and sign-off of release 2.0 (commit
      - Targets of 0.45 ns and 135 ps. Early port-register leaves get delay,
        late port registers move a level up, on the trial route.
      - sign-off's clocks check at three corners
-     - fails in run 14: port registers 1.952 ns from the mean at ss, clock pins 243 ps at tt, after the ECO's clock copies; the tree stage's trial route had them within -0.20 to +0.31 ns ; run 15's sign-off: port registers 0.339 ns at ss (met), clock pins 140 ps at tt (135 ps missed by 5 ps, a spare flop's pin)
+     - run 17: port registers 0.323 ns at ss, 0.208 at tt, 0.148 at ff (0.45 met); register clock pins 140 ps at tt (135 ps missed by 5 ps, a spare flop on a 626 um leaf; listed in the README). Run 14: 1.952 ns and 243 ps
    * - V4
      - There were no spare cells, so no later fix could be metal-only.
      - medium
@@ -291,7 +292,7 @@ of run 14, the first clean build and sign-off of release 2.0 (commit
        scan flop in the ``clk`` chains (specification, *Spare cells*).
      - ``make check-spares`` and its bad input; floorplan check and scan
        shift on the final layout
-     - passes in run 14: 684 spares, floorplan check and scan shift of 6,725 flops on the final netlist
+     - passes in run 17: 684 spares in 76 groups, 1.11% of the cells, none used; floorplan check and scan shift of 6,725 flops on the final netlist; the spare list fails on its bad input (a chain listing without a spare flop)
    * - V5
      - Release 1.2's ECO put hold cells before the port buffers of 14
        ``sb_soft`` outputs and ``scan_out[6]`` (1.25 to 1.44 ns later at
@@ -304,7 +305,7 @@ of run 14, the first clean build and sign-off of release 2.0 (commit
        in placement order from scratch.
      - ``flow/port_hold_report.tcl`` at ff, which fails on release 1.2's
        layout (20 cells flagged); ``scripts/scan/scan_wires.py``
-     - cause found and fixed (run 13); sign-off's worst output hold at ff is 0.175 ns in run 14; the report on release 2.0's final layout was not read
+     - cause found and fixed (run 13); in run 17 the report finds 102 hold cells on port paths at ff, all on inputs and all needed, none on an output; sign-off's worst output hold at ff is 0.218 ns. Scan hops 230,484 um, longest 2,038 um (release 1.2: 255,560 and 2,577 um)
    * - 2.0-R1
      - Spare flops outside every scan chain would fail the floorplan check
        and the scan shift simulation.
@@ -314,7 +315,7 @@ of run 14, the first clean build and sign-off of release 2.0 (commit
        and counted in the balance.
      - floorplan check and scan shift simulation on the placed and final
        layouts
-     - passes in run 14: floorplan check and scan shift on the final layout
+     - passes in run 17: floorplan check and scan shift on the final layout, the spare flops in the ``clk`` chains of 908 or 909 flops
    * - 2.0-R2
      - A clock-path limit left to sign-off alone, while the requirements ask
        the project to measure it.
@@ -322,7 +323,7 @@ of run 14, the first clean build and sign-off of release 2.0 (commit
      - The clock report reads every clock-tree pin in both modes at three
        corners against 0.5 ns and fails on a pin over.
      - the clock report in ``make signoff`` and its bad input
-     - the report and its bad input ran on release 1.1's layout (fails as it must); its run in run 14's ``make signoff`` was not read
+     - passes in run 17 in both modes at three corners, and fails on its bad input in the same run
    * - 2.0-R3
      - The builder's rule stops ``repair_timing`` (ODB-0445), and repair on
        clock nets with a rule has stopped with GRT-0183.
@@ -330,7 +331,7 @@ of run 14, the first clean build and sign-off of release 2.0 (commit
      - Tree built with ``-apply_ndr none``; the rule is made and assigned at
        the end of the tree stage.
      - the global route and the ECO rounds
-     - run 15: the global and detailed routes keep the rule on all 431 nets, clean (94,228 um at the rule's width, ``make check-clock-rule`` and its bad input); the global route stage takes it off around its repair; the ECO rounds keep it and route the ruled nets afresh, after the second round's detailed route had stopped on about 95 of them (DRT-0206) when left with their wires; the second round then passed
+     - passes in run 17: all 431 nets routed with the rule, clean, 94,331 um at the rule's width and 979 um tapered (``make check-clock-rule``, which fails on its bad input, the unrouted tree-stage database); the global route stage takes the rule off around its repair, and the ECO rounds keep it and route the ruled nets afresh (the second round's detailed route had stopped on about 95 of them with DRT-0206 when they kept their wires, run 15)
    * - 2.0-R4
      - A miss clause that let a sign-off check stay listed while the release
        went on.
@@ -338,11 +339,11 @@ of run 14, the first clean build and sign-off of release 2.0 (commit
      - Only this release's own margins may stay listed; a failing or pending
        sign-off check leaves the release not signed off.
      - the release run's verdict
-     - release 2.0 is not signed off, and the README says so
+     - release 2.0 signed off by run 17 with nothing pending; the four own targets that it misses are listed in the README with their best figures and causes
    * - 2.0-R5
      - The SRAM pin reasons were to be renewed from the release run, which
        must already contain them.
      - medium
      - They are renewed from the record run, in the same commit as the record.
      - the commit of the record
-     - not reached: run 14 failed, so its record and reasons are not committed
+     - done: run 16 renewed the record, and the reasons were written from it in the same commit (000d6a1), the one that run 17 released

@@ -28,36 +28,85 @@ and the LEF abstract), and run its timing, DRC, LVS, antenna
 checks and scan pattern generation again. The floorplan and the pin routing
 of the top stay as they are.
 
-- 76 groups of spare cells (684 cells, 9,509 um²) lie on a 196.5 x 190.4 um
-  grid (specification, *Spare cells*). ``make check-spares`` lists each one
-  with its place from the final layout.
+- 76 groups of spare cells (684 cells, 9,509 um², 1.11% of the 61,828
+  standard cells) lie on a 196.5 x 190.4 um grid (specification, *Spare
+  cells*). ``make check-spares`` lists each one with its type and place
+  from the final layout; in run 17 none is used, and the standard-cell area
+  is 656,979 um² with them and 647,470 um² without.
 - The spare flops are in the ``clk`` chains, so the ``clk`` chains hold 908
   or 909 flops and the shift takes 909 cycles (898 in release 1.2). The
-  chains are stitched afresh in placement order.
+  chains are stitched afresh in placement order: 230,484 um of hops from Q
+  to the next SCD pin, the longest 2,038 um (release 1.2: 255,560 um,
+  longest 2,577 um), from ``scripts/scan/scan_wires.py`` in run 17.
 - Release 1.2's ECO read its constraints before its parasitics, so its
   port budgets counted from a register 0.25 ns late at ff, and its hold
   repair padded 15 outputs that sign-off gives 0.25 ns of slack. Release 2.0
   reads them after the parasitics. ``flow/port_hold_report.tcl`` lists the
   hold cells on port paths at ff and fails on one that its path's slack
-  does not need. On release 1.2's layout it flags 20 such cells.
+  does not need. On release 1.2's layout it flags 20 such cells; in run 17
+  the 102 hold cells on port paths are all on input paths (``apb_*``,
+  ``rx_*`` and ``scan_in``) and all needed, and no output path carries one.
+- The clock nets above the leaves carry a double-width, double-spacing
+  rule on met3 and met4 (431 nets, 94,331 um at the rule's width in run 17).
 
-Run 14, the first clean build of release 2.0 (commit 9c65235), failed
-sign-off's routing, clocks and electrical checks, so its views are not a
-hand-off. Its sign-off puts the mean clock arrivals, the same in both modes,
-at:
+Clock insertion and skew
+------------------------
 
-=======  ==============  ==============  ==============
-Clock    ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
-=======  ==============  ==============  ==============
-clk      6.259 ns        3.499 ns        2.328 ns
-pclk     5.655 ns        3.171 ns        2.148 ns
-=======  ==============  ==============  ==============
+From run 17's own clock report (``flow/clock_report.tcl`` on the final
+layout with sign-off's extraction rules), the same in ``func`` and
+``shift``, since scan mode changes no clock path. The mean is over the
+registers of each clock, the insertion delay is the latest register's
+arrival, and the skew is the spread from the earliest to the latest register
+over the whole tree:
 
-with the whole ``clk`` tree spread over 2.81 ns at ss and port registers up
-to 1.95 ns from the mean (0.5 ns allowed), after the ECO rounds' clock
-copies, which are removed since. The port arcs of its Liberty views were not
-compared with release 1.2's.
+=======  ================  =============  =============  =============
+Clock    Figure            ss_100C_1v60   tt_025C_1v80   ff_n40C_1v95
+=======  ================  =============  =============  =============
+clk      mean arrival      5.268 ns       2.940 ns       1.973 ns
+clk      insertion         6.350 ns       3.483 ns       2.325 ns
+clk      whole-tree skew   1.356 ns       0.685 ns       0.449 ns
+pclk     mean arrival      4.974 ns       2.793 ns       1.894 ns
+pclk     insertion         5.038 ns       2.833 ns       1.921 ns
+pclk     whole-tree skew   0.118 ns       0.086 ns       0.065 ns
+=======  ================  =============  =============  =============
 
+Release 1.2's ``clk`` mean at ss was 5.74 ns and its whole-tree skew 1.92 ns
+(run 12). The Liberty views carry each clock's latency at its port (``clk``
+6.299 ns at ss, 3.454 ns at tt and 2.305 ns at ff in run 16's hand-off
+check).
+
+Port arcs against release 1.2
+-----------------------------
+
+Run 16's views were compared once with those of a rebuild of release 1.2
+(commit 8e2019b) by ``scripts/handoff/compare_release.py``; the whole list
+of 994 moved arcs is ``runs/r16_release_comparison.txt``. Run 17 builds the
+same layout (see its record). The abstract's 239 pins, their shapes and the
+outline are equal. Of the 334 arcs of each Liberty view, 332 moved by more
+than 20 ps at ss and 331 at tt and ff; none is in one view only. By group,
+the change of release 2.0 against release 1.2 (negative is earlier or
+smaller):
+
+===============================  ====================  ====================  ====================
+Arcs                             ss_100C_1v60          tt_025C_1v80          ff_n40C_1v95
+===============================  ====================  ====================  ====================
+``clk`` latency, max / min       -0.746 / +0.122 ns    -0.490 / +0.079 ns    -0.278 / +0.085 ns
+``pclk`` latency, max / min      +0.178 / +0.167 ns    +0.118 / +0.109 ns    +0.085 / +0.078 ns
+``sb_*`` clock to output (71)    -2.128 to -0.110 ns   -1.103 to -0.072 ns   -0.688 to -0.030 ns
+``scan_out`` clock to output     -1.883 to +0.417 ns   -0.952 to +0.218 ns   -0.598 to +0.156 ns
+``rx_*`` setup (61)              -0.757 to +1.067 ns   -0.325 to +0.576 ns   -0.247 to +0.339 ns
+``rx_*`` hold (61)               -1.143 to +0.505 ns   -0.615 to +0.189 ns   -0.358 to +0.162 ns
+``apb_*`` setup (38)             -0.266 to +0.052 ns   -0.175 to +0.021 ns   -0.120 to -0.027 ns
+``apb_*`` hold (38)              -0.025 to +0.254 ns   +0.027 to +0.171 ns   +0.035 to +0.119 ns
+``apb_*`` clock to output (30)   +0.026 to +0.369 ns   +0.034 to +0.228 ns   +0.038 to +0.165 ns
+``scan_in`` setup (8)            -0.045 to +1.401 ns   -0.042 to +0.719 ns   -0.043 to +0.473 ns
+``scan_in`` hold (8)             -1.318 to +0.054 ns   -0.682 to +0.050 ns   -0.441 to +0.049 ns
+===============================  ====================  ====================  ====================
+
+The ``sb_soft`` bits that release 1.2's ECO had delayed behind hold cells
+leave up to 2.13 ns earlier at ss (``sb_soft[36]``), and the whole ``clk``
+tree reaches its latest register 0.75 ns sooner at ss. The top must time its
+paths to and from the block again with the new views.
 
 Release 1.2
 ===========
@@ -90,12 +139,13 @@ the top stay as they are. The burst interval grows by ten cycles, to 1,363.
 The Liberty views of release 1.2 were compared with release 1.1's, every
 value of every table of every port arc. The arcs below moved by more than the
 hand-off tolerance of 20 ps at one corner or more ("within" means under it
-there). The figures are 1.2 less 1.1, the largest change over the table.
+there). The figures are 1.2 less 1.1, the largest change over the table;
+``max clock tree`` is the arc ``max_clock_tree_path/positive_unate``.
 
 ================  ================  =========  =========  =========
 Port              Arc               ss (ns)    tt (ns)    ff (ns)
 ================  ================  =========  =========  =========
-clk               max_clock_tree_path/positive_unate  +0.037     +0.021     within
+clk               max clock tree    +0.037     +0.021     within
 rst_n             setup             -0.033     within     within
 rx_carrier[0]     setup             +0.024     within     within
 rx_carrier[1]     hold              +0.034     within     within

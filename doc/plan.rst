@@ -495,10 +495,9 @@ Trellis and burst interval
 The trellis takes 148 steps of 16 / ``BMU_COUNT`` cycles, plus at most 40
 cycles for the sample read latency, the whitener and BMU pipelines and the
 last survivor write. That is 148 x 16 / ``BMU_COUNT`` + 40 cycles. At commit
-38f6212 the RTL took 148 x 16 / ``BMU_COUNT`` + 19 (611 cycles at 4). The
-whitener and ACS are still being reworked for area. Commit 6b49866 shares
-the whitener's multipliers and is stated to take + 26 at 4. The workload run
-has not yet been repeated on it.
+38f6212 the RTL took 148 x 16 / ``BMU_COUNT`` + 19 (611 cycles at 4). Commit
+6b49866 shared the whitener's multipliers for area, at + 26 at 4; the
+burst intervals below are measured on the frozen RTL.
 
 The requirement is one burst every 1,600 cycles, sustained. Twenty-four
 carriers need one burst every 1,875 cycles (a 4.615 ms frame is 360,000
@@ -1158,6 +1157,17 @@ since, and the banded tree above took the trial route's slow clock nets
 from 30 to 3 (run 15). On run 15's extracted route no clock-tree pin is
 over 0.5 ns at ss.
 
+On release 2.0's final layout (run 17, the release run), the clock report
+puts ``clk``'s mean arrival at 5.268 ns at ss, 2.940 ns at tt and 1.973 ns at
+ff, with the whole tree spread over 1.356, 0.685 and 0.449 ns, and sign-off
+finds the port registers within 0.323, 0.208 and 0.148 ns of the mean in
+``func`` (0.45 ns targeted, 0.5 ns allowed). ``pclk``'s mean is 4.974 ns at
+ss, 0.29 ns before ``clk``'s. No clock-tree pin is over 0.5 ns in either
+mode at any corner (worst 0.427 ns at ss, a branch net). The worst register
+clock pin is 140 ps at tt against the 135 ps targeted: a spare flop in the
+north-east corner on its nearest leaf, a gated region's leaf with 626 um of
+wire.
+
 Both SDCs hold every pin of the clock trees to 0.5 ns of slew
 (``set_max_transition -clock_path``) and every other pin to 1.0 ns, inside
 the cell tables, whose last slew index is 1.5 ns. ``flow/clock_report.tcl``
@@ -1180,7 +1190,8 @@ wrapper-branch nets among them, where the feeds crowded the channels. With
 the banded tree and the spur it dropped the rule from the guides of three
 feeds (GRT-0273), and the detailed route put it on all 431 nets, clean,
 with 94,228 um of wire at the rule's width and 922 um tapered to the
-default width next to pins (run 15, ``make check-clock-rule``). The ECO
+default width next to pins (run 15, ``make check-clock-rule``; 94,331 and
+979 um in run 17). The ECO
 rounds keep the rule and route the ruled nets afresh, because the second
 round's detailed route ripped up ruled nets next to its new wires and could
 not rebuild them from their old wires (DRT-0206 on about 95 nets).
@@ -1535,12 +1546,14 @@ although their bursts in the case files all decode exactly.
 Open figures
 ============
 
-These figures are estimates or still to come:
+These figures are estimates:
 
-- the trellis cycle count and the burst interval after the current area
-  rework of the whitener and ACS,
-- the cell count after that rework (41,476 at the first synthesis),
-- the core and die size, recomputed from the measured area at RTL freeze,
-- every macro timing figure, which rests on typical-only Liberty,
-- the macro power of 5 mW each used for IR drop,
-- the add-compare-select loop delay, a hand estimate until placement.
+- every macro timing figure, which rests on typical-only Liberty (sign-off
+  notes that the paths that touch the SRAMs are estimates),
+- the macro power of 5 mW each used for IR drop, and the macros' share of
+  the power on the workload, which is only what their Liberty states.
+
+The cycle counts, the cell count, the outline and the add-compare-select
+loop delay, which this list held before RTL freeze, are measured since: see
+*Trellis and burst interval*, *Cells by unit*, *Floorplan* and the timing
+figures of the release runs.

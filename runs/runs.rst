@@ -24,6 +24,8 @@ Run  Commit    Stage reached           WNS (ns)               TNS (ns)  Hold (ns
 13   b13a295   detailed routing        +0.301 (flow)          0         -0.337 (flow)   0         not run  not read    r13_release_2_0_development.rst, working build, tree and rule attempts
 14   9c65235   full sign-off, resumed  +0.516 (shift +0.828)  0         +0.050          0         0        667,810     r14_release_2_0_record.rst, SIGNOFF FAIL (routing, clocks, electrical)
 15   11fedce   sign-off, ECO by hand   +1.026 (shift +0.924)  0         +0.036          0         0        657,696     r15_banded_clock_tree.rst, working build, SIGNOFF FAIL (electrical, record)
+16   d5ff1aa   record sign-off         +1.027 (shift +0.949)  0         +0.038          0         0        656,979     r16_release_2_0_figure_record.rst, SIGNOFF PASS, record renewed
+17   000d6a1   clean release sign-off  +1.027 (shift +0.949)  0         +0.038          0         0        656,979     r17_release_2_0.rst, SIGNOFF PASS --release, release 2.0
 ===  ========  ======================  =====================  ========  ==============  ========  =======  ==========  ================================================
 
 Area is standard-cell area without macros (1,519,579 um2 for the six SRAMs).
