@@ -199,7 +199,7 @@ signoff-ci:
 signoff-early: place
 	signoff run signoff/hull_eq.toml --early $(FLOW)/place.odb --out build/signoff/early
 
-ci: signoff-ci check-rtl-asserts check-rtl-asserts-bad check-xcheck check-xcheck-bad check-cells-bad place check-cells signoff-early check-floorplan check-floorplan-bad
+ci: signoff-ci check-rtl-asserts check-rtl-asserts-bad check-cdc-reset check-cdc-reset-bad check-xcheck check-xcheck-bad check-cells-bad place check-cells signoff-early check-floorplan check-floorplan-bad
 
 clean-flow:
 	rm -rf $(FLOW) $(CELLS)
@@ -238,6 +238,24 @@ check-rtl-asserts-bad:
 	else \
 		grep -m 3 FAIL build/rtl_checks_bad/check.log; \
 		echo "run_rtl_checks.sh failed on tests/cases/rtl_checks_snapshot.patch as expected"; \
+	fi
+
+# CORE RESET DURING STATUS ROUNDS
+# The unit bench of eq_cdc with the core reset reaching the crossing's flops at different times.
+.PHONY: check-cdc-reset check-cdc-reset-bad
+check-cdc-reset:
+	bash tb/unit/cdc/run.sh rtl build/unit/cdc
+
+# eq_cdc as it was before the status acknowledge waited one clk edge after the load must fail.
+check-cdc-reset-bad:
+	rm -rf build/unit/cdc_bad && mkdir -p build/unit/cdc_bad/rtl
+	cp rtl/eq_cdc.sv build/unit/cdc_bad/rtl/
+	patch -s -p0 -d build/unit/cdc_bad -i $(CURDIR)/tests/cases/cdc_reset_before_mend.patch
+	@if bash tb/unit/cdc/run.sh build/unit/cdc_bad/rtl build/unit/cdc_bad/run > build/unit/cdc_bad/check.log 2>&1; then \
+		echo "tb/unit/cdc passed eq_cdc as it was before the mend"; exit 1; \
+	else \
+		grep -m 3 "^ERROR\|^FAIL" build/unit/cdc_bad/check.log; \
+		echo "tb/unit/cdc failed on tests/cases/cdc_reset_before_mend.patch as expected"; \
 	fi
 
 # HAND-OFF VIEWS
@@ -319,6 +337,7 @@ signoff: gds final-picture
 	python3 scripts/scan/run_scan.py $(FLOW)/final.v --chains $(FLOW)/scan_chains.txt || status=1; \
 	python3 scripts/xcheck/run_xcheck.py || status=1; \
 	bash tb/run_rtl_checks.sh rtl build/rtl_checks || status=1; \
+	bash tb/unit/cdc/run.sh rtl build/unit/cdc || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	for mode in func shift; do for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
 		MODE=$$mode CORNER=$$corner $(OPENROAD) flow/clock_report.tcl > build/own/clock_report_$${mode}_$$corner.log 2>&1 || status=1; \
@@ -329,6 +348,6 @@ signoff: gds final-picture
 	CORNER=ff_n40C_1v95 $(OPENROAD) flow/port_hold_report.tcl > build/own/port_hold_ff.log 2>&1 || status=1; \
 	$(MAKE) --no-print-directory check-clock-rule || status=1; \
 	$(MAKE) --no-print-directory check-cells-bad check-floorplan-bad FLOORPLAN_DB=$(FLOW)/final.odb check-scan-bad \
-		check-xcheck-bad check-rtl-asserts-bad check-handoff-bad check-clock-report-bad check-spares-bad \
+		check-xcheck-bad check-rtl-asserts-bad check-cdc-reset-bad check-handoff-bad check-clock-report-bad check-spares-bad \
 		check-clock-rule-bad || status=1; \
 	exit $$status

@@ -355,8 +355,8 @@ no test checks it. Run names are those of the specification, section
    - The core sees the reset within 3 ``clk`` cycles and stops copying before the register file clears its bus and request 3 ``pclk`` cycles after assertion, so the staging set keeps its last complete copy. A full transfer of reset values follows the release.
    - reset_apb, reset_both (21 points across a transfer)
  * - Core reset during a status transfer
-   - The snapshot register is not reset and does not change. The register file keeps its last copy and restarts the handshake once the core is out of reset.
-   - reset_core (counts checked after each reset)
+   - The snapshot register is not reset, and the reset never loads it or raises the acknowledge. A snapshot loaded at a ``clk`` edge where the reset already clears some counters is never acknowledged, so the register file copies only snapshots loaded before the reset and keeps its last copy while the core is in reset. It restarts the handshake once the core is out of reset, and its first copy after the release reads 0.
+   - reset_core (counts checked after each reset); the ``eq_cdc`` unit bench, ``make check-cdc-reset`` (15 resets, with the reset reaching the counters and the acknowledge before the other flops)
  * - ``presetn`` during a status transfer
    - The register file clears its request and its copy. The core drops its acknowledge when it sees the request low, and the handshake restarts after the release.
    - reset_apb (counts checked after each reset)

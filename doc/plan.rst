@@ -699,12 +699,27 @@ cycles for the start decision and for the held write to complete. An APB
 write to a configuration register therefore waits at most one transfer.
 
 Status (the four counters and CORE_READY) crosses the other way with the same
-handshake, repeated without pause. The core loads a snapshot register when it
-sees the request, and the register file copies the snapshot when it sees the
-acknowledge. The snapshot register has no reset and is only loaded by the
-handshake, so a core reset never changes it while the register file copies
-it. A change waits at most one round for the next snapshot and one more for
-the copy, so a counter read is at most 32 ``pclk`` cycles (800 ns) old, inside
+handshake, repeated without pause. The core loads a snapshot register at the
+``clk`` edge after it sees the request, and raises ``status_ack`` at the next
+edge; the register file copies the snapshot when it sees the acknowledge. A
+round takes at most 9 ``clk`` + 7 ``pclk`` cycles (290.4 ns), one ``clk``
+cycle more than a configuration transfer. The snapshot register has no reset
+and is only loaded by the handshake, so a core reset never changes it while
+the register file copies it. A core reset alone also never loads the snapshot
+or raises the acknowledge, wherever its tree reaches first:
+
+- The load enable is the synchronized request while its copy one edge late is
+  still low. That copy has no reset, so a reset can only lower the enable.
+- The acknowledge, which a core reset holds at 0, follows the load by one
+  ``clk`` edge. A reset that reaches any counter before a load edge reaches the
+  acknowledge long before the next edge, since the reset tree's skew is far
+  below a ``clk`` cycle, so a snapshot loaded while the reset clears the
+  counters is never acknowledged, and the register file never copies it. It
+  copies only snapshots loaded before the reset, keeps its last copy while the
+  core is in reset, and copies the cleared counters after the release.
+
+A change waits at most one round for the next snapshot and one more for the
+copy, so a counter read is at most 32 ``pclk`` cycles (800 ns) old, inside
 the 1 us that the register map promises.
 
 Every crossing path is bounded by ``set_max_delay`` of 10 ns.
@@ -1350,7 +1365,23 @@ checks are:
   asserts, and with ``scan_mode`` = 0 it is released by exactly the second
   edge that samples the port high,
 - the status snapshot in ``eq_cdc`` holds while ``status_ack`` is high, which
-  is from its load until after the register file has copied it.
+  is from the ``clk`` edge after its load until after the register file has
+  copied it.
+
+Zero-delay simulation clears every flop of a reset at once, so a unit bench of
+``eq_cdc`` (``tb/unit/cdc``, ``make check-cdc-reset``) models the reset
+tree's skew by hand. It runs status rounds and asserts ``rst_n`` alone at 15
+points: at three reset lengths, once with ``status_ack`` cleared 100 ps before
+the ``clk`` edge that follows the state where the register file's synchronizer
+holds the acknowledge in its first stage, and once at each of the first four
+``clk`` edges after the request is synchronized. At each point half of the
+counter bits clear 100 ps before the edge and the rest with the reset 100 ps
+after it. The register file's synchronizer is taken at its worst: any pulse
+of the acknowledge, however short, is caught at the next ``pclk`` edge. Every
+copy must be the counters' last value before the reset until the release, 0
+from the first copy after it, and the rounds must go on. ``make
+check-cdc-reset-bad`` must fail on ``eq_cdc`` as it was when the acknowledge
+rose with the load; it copies a torn word at six of the 15 points.
 
 Results
 -------

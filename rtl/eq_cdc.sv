@@ -86,7 +86,14 @@ module eq_cdc #(
     end
 
     // CORE SIDE: STATUS
+    // The snapshot loads at the clk edge after the synchronized request rises, and the acknowledge
+    // rises one clk edge after the load. status_seen, the request one edge late, has no reset, so
+    // a core reset can only lower the load enable, never raise it. A core reset that reaches any
+    // flop before a load edge has reached status_ack by the next edge, so a snapshot loaded while
+    // the reset clears the counters is never acknowledged, and the register file never copies it.
+    // The snapshot has no reset either, so a core reset never changes it while pclk may be copying it.
     logic        status_request_sync;
+    logic        status_seen;
     logic [64:0] status_snapshot;
 
     eq_sync u_status_request_sync (
@@ -97,17 +104,20 @@ module eq_cdc #(
         .data_out (status_request_sync)
     );
 
+    always_ff @(posedge clk) begin
+        status_seen <= status_request_sync;
+    end
+
     always_ff @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             status_ack <= 1'b0;
         end else begin
-            status_ack <= status_request_sync;
+            status_ack <= status_request_sync && status_seen;
         end
     end
 
-    // The snapshot has no reset, so a core reset never changes it while pclk may be copying it.
     always_ff @(posedge clk) begin
-        if (status_request_sync && !status_ack) begin
+        if (status_request_sync && !status_seen) begin
             status_snapshot <= {core_ready, counters};
         end
     end

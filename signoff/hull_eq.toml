@@ -228,7 +228,7 @@ reason = "The register file holds the configuration while the synchronized reque
 scheme = "qualified"
 from = ["u_cdc.status_snapshot"]
 to = ["status_core_ready", "status_counters"]
-reason = "The core holds the snapshot while the synchronized acknowledge lets the register file copy it."
+reason = "The core holds the snapshot while the synchronized acknowledge lets the register file copy it. The acknowledge rises one clk edge after the load, and a core reset holds it low, so a snapshot loaded while the reset clears the counters is never copied."
 
 [[allow]]
 what = "unread_input"
