@@ -436,7 +436,9 @@ configuration transfer has completed, which takes 270 to 272 ``clk``
 cycles after ``rst_n`` release by the phase of ``pclk`` (specification,
 section *Resets*). Software can
 poll STATUS.CORE_READY for that point. A reset of the register file alone
-leaves the core running on its last configuration.
+leaves the core running on its last configuration until the transfer that
+follows the release, which gives it the reset values, so software writes its
+configuration again.
 
 The first APB access after ``presetn`` rises can take up to 3 wait states
 instead of 1, because the internal reset is still releasing. A bus bridge
@@ -478,7 +480,10 @@ Port budgets
 
 The block is closed with the port budgets in the specification, section
 *Timing budgets*, against the mean clock arrival at its port registers. Every
-port but ``sb_ready`` is registered inside the block. Inputs are assumed to be
+port but ``sb_ready``, ``rx_valid`` and ``rx_last`` goes straight to or comes
+straight from a register inside the block: ``rx_valid`` reaches the skid
+buffer's pointers and count through its accept gate, and ``rx_last`` reaches
+the first-beat flops through logic in ``eq_ingress``. Inputs are assumed to be
 driven by a ``buf_4`` and outputs to drive 20 fF.
 
 Power

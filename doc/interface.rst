@@ -144,6 +144,10 @@ Tag change   ``rx_carrier``, ``rx_slot`` or ``rx_tsc`` differs from the first   
              beat's                                                             the beat that changed
 ===========  =================================================================  ============================================================================
 
+A burst is counted when the ingress drops it, which for a short, long or
+tag-change burst taken with ENABLE = 1 while no sample half is free comes
+after a half frees.
+
 BURSTS_IN counts the bursts that were accepted whole and queued for
 equalization.
 
@@ -190,7 +194,9 @@ Every access has one wait state. In the first access cycle (``apb_psel`` and
 ``apb_prdata`` and ``apb_pslverr`` valid. A write takes effect at the edge at
 which ``apb_pready`` rises. The first access after ``presetn`` rises can take
 up to 3 wait states, because the internal reset is still releasing through
-its synchronizer.
+its synchronizer. An access that the master holds across the release of
+``presetn`` ends at the fifth ``pclk`` edge that samples ``presetn`` high (the
+third with ``scan_mode`` = 1).
 
 A write to CTRL, AVERAGING or a TSC register that arrives while a
 configuration transfer is in progress is held, with ``apb_pready`` at 0,
@@ -213,7 +219,7 @@ Offset  Register        Field           Bits    Access  Reset       Meaning
 ======  ==============  ==============  ======  ======  ==========  ====================================================================
 0x000   ID              ID              31:0    RO      0x48455131  identification, "HEQ1"
 0x004   CTRL            ENABLE          0       RW      1           0 makes the block discard bursts instead of equalizing them
-0x004   CTRL            IRC_ENABLE      1       RW      1           0 drops the covariance cross terms (per-antenna noise normalization)
+0x004   CTRL            IRC_ENABLE      1       RW      1           0 drops the covariance cross terms from the whitening (per-antenna noise normalization)
 0x004   CTRL            AVG_ENABLE      2       RW      1           0 makes every burst restart its context's record
 0x008   AVERAGING       COV_SHIFT       2:0     RW      3           covariance averaging constant 2^-COV_SHIFT
 0x008   AVERAGING       POWER_SHIFT     6:4     RW      3           power averaging constant 2^-POWER_SHIFT
@@ -300,7 +306,7 @@ Where requests meet
 
 The last column names the testbench run that checks the outcome, or says that
 no test checks it. Run names are those of the specification, section
-*Verification*. "Every run" means an assertion that is active in all ten runs.
+*Verification*. "Every run" means an assertion that is active in all eleven runs.
 
 .. list-table::
    :header-rows: 1

@@ -123,8 +123,10 @@ burst bits 66 to 81) against 13 lags. For antenna a and lag l (0 to 12)::
     tap[a][l] = sat((sum over j = 0..15 of t[j] * y[a][66 + j + l]) >> 4, 12)
 
 where t[j] is the symbol of training bit 5 + j. I and Q are done separately.
-The saturation is needed because a full-scale input can give +2048 after the
-shift. The energies and every later step use the saturated taps. The lag power p[l] is the sum of I² + Q² of
+The saturation is a guard that legal input never reaches: the derotation's
+negation saturates, so at most 8 of 16 consecutive derotated values of a part
+can be -2048, the sum stays within -32,760 to +32,760, and the taps within
+-2048 to 2047. The energies and every later step use the saturated taps. The lag power p[l] is the sum of I² + Q² of
 both antennas, and the window energy E[w] = p[w] + ... + p[w + 4] for
 w = 0 to 8 (27 bits).
 
@@ -245,7 +247,8 @@ Context statistics
 A context is carrier x 8 + slot (0 to 191). Its record holds the covariance
 average, the power code, the timing and a valid flag. The power code is
 ``log2q(E[w]) << 3`` (11 bits), where ``log2q(x)`` is 8 x floor(log2 x) plus
-the three bits below the leading one, and 0 for x = 0.
+the three bits below the leading one (bits below bit 0 count as 0, so
+log2q(3) = 12), and 0 for x = 0.
 
 The record restarts from the measured values when it is not valid, when
 AVG_ENABLE is 0 in the burst's descriptor, or when the new timing differs from
@@ -280,8 +283,9 @@ u_sta1    31      valid
 Regularization and the Cholesky factor
 --------------------------------------
 
-With IRC_ENABLE = 0 both cross terms are taken as 0, which leaves a
-per-antenna noise normalization. The factor is then::
+With IRC_ENABLE = 0 the factor takes both cross terms as 0, while the record
+keeps averaging the measured r10. That leaves a per-antenna noise
+normalization. The factor is then::
 
     delta = max(2, (r00 + r11) >> 7)
     d0    = r00 + delta
@@ -1234,8 +1238,8 @@ A ``clk`` cycle leaves 12.82 - 0.4 = 12.42 ns before derates, and we aim for
 10 ns of logic at placement.
 
 Port budgets are taken against the mean clock arrival at the port registers.
-Every input but ``sb_ready`` goes straight to a flop and every output comes
-straight from one.
+Every input but ``sb_ready``, ``rx_valid`` and ``rx_last`` goes straight to a
+flop and every output comes straight from one.
 
 ===========================  =====  ================  ==============================================
 Ports                        Clock  Outside delay     Left inside
@@ -1250,7 +1254,10 @@ other scan_*, scan_en        clk    20% of period
 Inputs are driven by a ``buf_4`` and the clock ports by a ``clkbuf_4``.
 Outputs drive 20 fF.
 
-``sb_ready`` is the one input with logic behind it. The block is the source on
+``sb_ready``, ``rx_valid`` and ``rx_last`` are the inputs with logic behind
+them. ``rx_valid`` reaches the skid buffer's pointers and count through its
+accept gate, and ``rx_last`` reaches the first-beat flops through logic in
+``eq_ingress``. The block is the source on
 the soft-output stream, so ``sb_ready`` drives the output register's load
 enable in the same cycle. A registered ready would act a cycle late and lose
 or repeat a beat on a one-cycle stall. The path has 12.82 - 0.4 - 5.1 - 0.46
