@@ -106,8 +106,15 @@ eco: route
 	$(call eco_round,route,eco,timing)
 eco2: eco
 	$(call eco_round,eco,eco2,timing)
+# The drive round also moves a clock cell whose register clock pins are over sign-off's slew bar at
+# tt in the clock report of the second round's layout (flow/eco_clock.tcl).
+ECO3_CLOCK := $(FLOW)/eco3_clock/register_clock_slew_func_tt_025C_1v80.txt
 eco3: eco2
-	$(call eco_round,eco2,eco3,drive,flow/eco_drive.tcl)
+	@$(STAGE) eco3_clock $(ECO3_CLOCK) -- flow/clock_report.tcl flow/setup.tcl constraints/func.sdc $(CELL_VIEWS) \
+		$(FLOW)/eco2.odb \
+		-- env CLOCK_DB=$(FLOW)/eco2.odb CLOCK_REPORT_DIR=$(FLOW)/eco3_clock MODE=func CORNER=tt_025C_1v80 \
+		$(OPENROAD) flow/clock_report.tcl
+	$(call eco_round,eco2,eco3,drive,flow/eco_drive.tcl flow/eco_clock.tcl $(ECO3_CLOCK))
 
 final: eco3
 	@$(STAGE) final $(FLOW)/final.odb -- flow/final.tcl constraints/func.sdc $(OPENROAD_INPUTS) $(FLOW)/eco3.odb \

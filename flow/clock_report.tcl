@@ -7,7 +7,11 @@ if {[info exists ::env(CLOCK_DB)]} {
     set database $flow_dir/final.odb
 }
 set bad [expr {[info exists ::env(CLOCK_BAD)] && $::env(CLOCK_BAD)}]
-set report_dir [expr {$bad ? "build/own/clock_bad" : "build/own"}]
+if {[info exists ::env(CLOCK_REPORT_DIR)]} {
+    set report_dir $::env(CLOCK_REPORT_DIR)
+} else {
+    set report_dir [expr {$bad ? "build/own/clock_bad" : "build/own"}]
+}
 file mkdir $report_dir
 
 # LIBRARIES AND LAYOUT
@@ -127,16 +131,27 @@ foreach macro [$block getInsts] {
 }
 
 # CLOCK PIN SLEW
+# The 50 slowest register clock pins, with the cell that drives each, go to a file of their own,
+# which the ECO's clock round reads.
 set worst 0.0
 set worst_pin ""
+set register_slews {}
 foreach pin [sta::all_registers -clock_pins] {
     set slew [get_property $pin slew_max]
     if {$slew > $worst} {
         set worst $slew
         set worst_pin [sta::get_full_name $pin]
     }
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    lappend register_slews [list $slew [sta::get_full_name $pin] [expr {$driver eq "NULL" ? "-" : [[$driver getInst] getName]}]]
 }
 puts $output [format "  slowest register clock pin %s at %.0f ps" $worst_pin [expr {1000 * $worst}]]
+set handle [open $report_dir/register_clock_slew_${mode}_$corner.txt w]
+puts $handle "# slew_ns pin driver, the 50 slowest register clock pins at $corner in $mode"
+foreach entry [lrange [lsort -real -decreasing -index 0 $register_slews] 0 49] {
+    puts $handle [format "%.4f %s %s" {*}$entry]
+}
+close $handle
 
 # CLOCK-PATH SLEW LIMIT
 # Read back from the constraints as the timer holds them, one limit for each clock.

@@ -388,3 +388,6 @@ repair_timing -hold -hold_margin 0.05
 puts $eco_report [slack_line "shift after the buffers"]
 read_constraints constraints/func.sdc
 puts $eco_report [slack_line "func at the end"]
+
+# CLOCK CELLS
+source flow/eco_clock.tcl

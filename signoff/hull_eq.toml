@@ -51,7 +51,7 @@ name = [
     "u_smp0.u_macro/wmask0[2]",
     "u_smp0.u_macro/wmask0[3]",
 ]
-reason = "Each pin is driven by a clkinv_16 fixed beside it, and measures 0.089 to 0.096 ns at ss, 0.056 to 0.060 ns at tt and 0.042 to 0.045 ns at ff (worst addr0[1]) in run 16, against the kit's 0.04 ns."
+reason = "Each pin is driven by a clkinv_16 fixed beside it, and measures 0.089 to 0.095 ns at ss, 0.056 to 0.059 ns at tt and 0.042 to 0.044 ns at ff (worst addr1[1]) in run 19, against the kit's 0.04 ns."
 
 [[timing.macro_pin]]
 name = [
@@ -78,7 +78,7 @@ name = [
     "u_smp1.u_macro/wmask0[2]",
     "u_smp1.u_macro/wmask0[3]",
 ]
-reason = "Each pin is driven by a clkinv_16 fixed beside it, and measures 0.089 to 0.097 ns at ss, 0.056 to 0.061 ns at tt and 0.042 to 0.045 ns at ff (worst wmask0[3]) in run 16, against the kit's 0.04 ns."
+reason = "Each pin is driven by a clkinv_16 fixed beside it, and measures 0.089 to 0.096 ns at ss, 0.056 to 0.060 ns at tt and 0.042 to 0.045 ns at ff (worst wmask0[2]) in run 19, against the kit's 0.04 ns."
 
 [[timing.macro_pin]]
 name = [
@@ -105,7 +105,7 @@ name = [
     "u_srv0.u_macro/wmask0[2]",
     "u_srv0.u_macro/wmask0[3]",
 ]
-reason = "Each pin is driven by a clkinv_16 fixed beside it, and measures 0.089 to 0.095 ns at ss, 0.056 to 0.060 ns at tt and 0.042 to 0.044 ns at ff (worst wmask0[0]) in run 16, against the kit's 0.04 ns."
+reason = "Each pin is driven by a clkinv_16 fixed beside it, and measures 0.089 to 0.094 ns at ss, 0.056 to 0.059 ns at tt and 0.042 to 0.044 ns at ff (worst addr1[4]) in run 19, against the kit's 0.04 ns."
 
 [[timing.macro_pin]]
 name = [
@@ -132,7 +132,7 @@ name = [
     "u_srv1.u_macro/wmask0[2]",
     "u_srv1.u_macro/wmask0[3]",
 ]
-reason = "Each pin is driven by a clkinv_16 fixed beside it, and measures 0.089 to 0.094 ns at ss, 0.056 to 0.060 ns at tt and 0.042 to 0.044 ns at ff (worst wmask0[1]) in run 16, against the kit's 0.04 ns."
+reason = "Each pin is driven by a clkinv_16 fixed beside it, and measures 0.089 to 0.096 ns at ss, 0.056 to 0.060 ns at tt and 0.042 to 0.044 ns at ff (worst wmask0[2]) in run 19, against the kit's 0.04 ns."
 
 [[timing.macro_pin]]
 name = [
@@ -157,7 +157,7 @@ name = [
     "u_sta0.u_macro/wmask0[2]",
     "u_sta0.u_macro/wmask0[3]",
 ]
-reason = "Each pin is driven by a clkinv_16 fixed beside it, and measures 0.089 to 0.096 ns at ss, 0.056 to 0.061 ns at tt and 0.042 to 0.045 ns at ff (worst addr1[7]) in run 16, against the kit's 0.04 ns."
+reason = "Each pin is driven by a clkinv_16 fixed beside it, and measures 0.089 to 0.095 ns at ss, 0.056 to 0.060 ns at tt and 0.042 to 0.044 ns at ff (worst addr1[7]) in run 19, against the kit's 0.04 ns."
 
 [[timing.macro_pin]]
 name = [
@@ -182,7 +182,7 @@ name = [
     "u_sta1.u_macro/wmask0[2]",
     "u_sta1.u_macro/wmask0[3]",
 ]
-reason = "Each pin is driven by a clkinv_16 fixed beside it, and measures 0.088 to 0.095 ns at ss, 0.056 to 0.060 ns at tt and 0.042 to 0.044 ns at ff (worst wmask0[1]) in run 16, against the kit's 0.04 ns."
+reason = "Each pin is driven by a clkinv_16 fixed beside it, and measures 0.089 to 0.094 ns at ss, 0.056 to 0.060 ns at tt and 0.042 to 0.044 ns at ff (worst wmask0[1]) in run 19, against the kit's 0.04 ns."
 
 [[inserted]]
 hold = { scan_en = 0 }
