@@ -4,10 +4,13 @@
 # from the registers, the copy's net, a leaf at the default rule on met1 to met4, runs the whole way
 # (run 18: clk_port_late_5 drove two registers 756 um away, 160 ps at tt). This round reads the
 # clock report of the drive round's layout at tt (flow/clock_report.tcl, sign-off's extraction
-# rules), and moves each cell that drives a register clock pin over the bar to the centroid of the
-# register clock pins that it drives. The cell's input net, a branch net above the leaves, then
-# carries the distance at the double-width rule. The round adds and resizes nothing; the moved
-# cell is legalized and its nets are routed afresh by flow/eco.tcl.
+# rules), and moves each cell that drives a register clock pin over the bar halfway along the
+# straight line from the driver of its input to the centroid of its loads, so that each of its two
+# nets spans about half of that distance. Moved to the centroid itself, clk_port_late_5 lengthened
+# its input net, a branch net that feeds other port registers' copies, by 264 um, and the hold
+# slack at ff into those registers fell from 0.050 to 0.008 ns (run 19); halfway, the input net
+# is shorter than before. The round adds and resizes nothing; the moved cell is legalized and its
+# nets are routed afresh by flow/eco.tcl.
 set clock_slew_file $flow_dir/${eco_output}_clock/register_clock_slew_func_tt_025C_1v80.txt
 # 5 ps under sign-off's 150 ps, for the difference between this report and sign-off's timer
 set clock_slew_bar 0.145
@@ -56,12 +59,22 @@ dict for {name worst} $slow_drivers {
         set sum_y [expr {$sum_y + $y}]
         incr count
     }
+    set centroid_x [expr {$sum_x / $count}]
+    set centroid_y [expr {$sum_y / $count}]
+    set input_driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$input_driver eq "NULL"} {
+        error "clock round: the input net of $name has no driving cell"
+    }
+    set box [[$input_driver getInst] getBBox]
+    set source_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set source_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
     lassign [$inst getLocation] old_x old_y
-    set new_x [expr {round($sum_x / $count - [$master getWidth] / 2.0)}]
-    set new_y [expr {round($sum_y / $count - [$master getHeight] / 2.0)}]
+    set new_x [expr {round(($source_x + $centroid_x) / 2.0 - [$master getWidth] / 2.0)}]
+    set new_y [expr {round(($source_y + $centroid_y) / 2.0 - [$master getHeight] / 2.0)}]
     $inst setLocation $new_x $new_y
     $inst setPlacementStatus PLACED
-    puts $eco_report [format "  %s (%s) drives %s at %.0f ps: moved from %.2f %.2f toward the centroid of its %d loads, %.2f %.2f" \
+    puts $eco_report [format "  %s (%s) drives %s at %.0f ps: moved from %.2f %.2f to %.2f %.2f, halfway from its input's driver %s at %.2f %.2f to the centroid of its %d loads at %.2f %.2f" \
         $name [$master getName] $pin [expr {1000 * $slew}] [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}] \
-        $count [expr {$new_x / double($dbu)}] [expr {$new_y / double($dbu)}]]
+        [expr {$new_x / double($dbu)}] [expr {$new_y / double($dbu)}] [[$input_driver getInst] getName] \
+        [expr {$source_x / $dbu}] [expr {$source_y / $dbu}] $count [expr {$centroid_x / $dbu}] [expr {$centroid_y / $dbu}]]
 }
