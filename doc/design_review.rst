@@ -347,3 +347,40 @@ runs 13 and 15 ran in the working build.
      - They are renewed from the record run, in the same commit as the record.
      - the commit of the record
      - done: run 16 renewed the record, and the reasons were written from it in the same commit (000d6a1), the one that run 17 released
+
+
+Release 2.1
+===========
+
+Release 2.1 changes the status crossing in ``eq_cdc`` and is laid out
+afresh with release 2.0's flow. The row below is the case that led to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 25 22 13
+
+   * - Id
+     - Failing case
+     - Severity
+     - Change
+     - Check
+     - Result
+   * - 2.1-R1
+     - ``rst_n`` alone during a status round, reaching ``status_ack``
+       before the request synchronizer: the snapshot loads while the
+       reset clears the counters, and the register file copies the torn
+       word; at a regular load edge the acknowledge rises with the load and
+       the reset clears it again, a pulse that the ``pclk`` synchronizer
+       can catch.
+     - high
+     - The load enable is the synchronized request while its copy one
+       edge late, a flop without reset, is still low; ``status_ack``, held
+       at 0 by the reset, rises one ``clk`` edge after the load
+       (specification, *Configuration transfer*).
+     - ``make check-cdc-reset`` (unit bench of ``eq_cdc`` with the reset
+       tree's skew modelled, 15 resets) and its bad input, ``eq_cdc`` as it
+       was
+     - passes on the RTL of release 2.1; fails on the bad input with a torn
+       copy at six of the 15 points; the eleven runs with the RTL
+       assertions pass
+

@@ -26,6 +26,12 @@ Run  Commit    Stage reached           WNS (ns)               TNS (ns)  Hold (ns
 15   11fedce   sign-off, ECO by hand   +1.026 (shift +0.924)  0         +0.036          0         0        657,696     r15_banded_clock_tree.rst, working build, SIGNOFF FAIL (electrical, record)
 16   d5ff1aa   record sign-off         +1.027 (shift +0.949)  0         +0.038          0         0        656,979     r16_release_2_0_figure_record.rst, SIGNOFF PASS, record renewed
 17   000d6a1   clean release sign-off  +1.027 (shift +0.949)  0         +0.038          0         0        656,979     r17_release_2_0.rst, SIGNOFF PASS --release, release 2.0
+18   830d256   full sign-off, record   +0.558 (shift +1.348)  0         +0.050          0         0        655,111     r18_status_mend_record.rst, working build from empty, SIGNOFF FAIL (clocks), record written
+19   dc7e28f   record sign-off         +0.555 (shift +1.350)  0         +0.008          0         0        655,103     r19_clock_round_centroid.rst, working build, SIGNOFF PASS, record not kept
+20   dc7e28f   first ECO round         not read               not read  not read        0         0        not read    r22_r23_clean_release_attempts.rst, clean clone, stopped by hand, route as run 18
+21   c2a8c86   full sign-off, seeded   +0.557 (shift +1.347)  0         +0.043          0         0        655,098     r21_clock_round_halfway.rst, SIGNOFF PASS, then --release PASS, release 2.1
+22   c2a8c86   global route            not read               not read  not read        27        not run  not read    r22_r23_clean_release_attempts.rst, clean clone, global route failed
+23   c2a8c86   global route            not read               not read  not read        27        not run  not read    r22_r23_clean_release_attempts.rst, clean clone, global route failed
 ===  ========  ======================  =====================  ========  ==============  ========  =======  ==========  ================================================
 
 Area is standard-cell area without macros (1,519,579 um2 for the six SRAMs).
