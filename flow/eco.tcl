@@ -92,6 +92,66 @@ read_extracted
 read_constraints constraints/func.sdc
 puts $eco_report [slack_line "$eco_input"]
 
+# SRAM PIN HOLD
+# The nets on both sides of each SRAM pin inverter are dont_touch (placement stage), so hold repair
+# cannot pad a path from a pin register to an SRAM address or mask pin. Such a path whose hold slack
+# lies below the margin at ss or ff gets one delay cell between the register and the inverter, of
+# the kind that hold repair inserts, ahead of the round's last hold repair, which then sees the
+# register's lighter load. The cell and its output net are held like the inverter and its
+# input net; the register's output net, which now feeds the cell, stays held too. The sole such
+# path of run 26 ran from u_srv0.read_address_n[7] to the survivor SRAM's addr1[7], with 0.0285 ns
+# at ff and about 11 ns of setup slack at ss.
+proc sram_pin_hold {margin} {
+    global block db_handle eco_report
+    set master [$db_handle findMaster sky130_fd_sc_hd__dlygate4sd3_1]
+    set added 0
+    foreach inverter [$block getInsts] {
+        if {![$inverter isDoNotTouch] || ![regexp {__clkinv_(8|16)$} [[$inverter getMaster] getName]]} continue
+        set sram_pin ""
+        foreach iterm [[[$inverter findITerm Y] getNet] getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set sram_pin [$iterm getName /]
+            }
+        }
+        if {$sram_pin eq ""} {
+            error "pin inverter [$inverter getName] drives no SRAM pin"
+        }
+        set slack 1e30
+        foreach corner {ss ff} {
+            set path [lindex [find_timing_paths -to [get_pins $sram_pin] -path_delay min -corner $corner] 0]
+            if {$path ne ""} {
+                set slack [expr {min($slack, [get_property $path slack])}]
+            }
+        }
+        if {$slack >= $margin} continue
+        set feed [[$inverter findITerm A] getNet]
+        set register [$feed getFirstOutput]
+        if {$register eq "NULL"} {
+            error "pin inverter [$inverter getName] has no driver"
+        }
+        # odb refuses to change the pins of a dont_touch cell or net, so both are released while the
+        # cell goes in.
+        $inverter setDoNotTouch 0
+        $feed setDoNotTouch 0
+        set cell [odb::dbInst_create $block $master [$inverter getName]_hold]
+        set net [odb::dbNet_create $block [$inverter getName]_hold_net]
+        [$inverter findITerm A] disconnect
+        [$cell findITerm A] connect $feed
+        [$cell findITerm X] connect $net
+        [$inverter findITerm A] connect $net
+        $cell setLocation {*}[[$register getInst] getLocation]
+        $cell setPlacementStatus PLACED
+        $cell setDoNotTouch 1
+        $net setDoNotTouch 1
+        $feed setDoNotTouch 1
+        $inverter setDoNotTouch 1
+        incr added
+        puts $eco_report "SRAM pin hold: [$cell getName] between [[$register getInst] getName] and [$inverter getName], for $sram_pin at [format %.4f $slack] ns"
+    }
+    puts $eco_report "SRAM pin hold: $added delay cells added"
+    puts $eco_report [slack_line "after the SRAM pin hold cells"]
+}
+
 # PLACEMENT BEFORE THE ECO
 remove_fillers
 set before {}
@@ -198,6 +258,7 @@ if {$eco_mode eq "timing"} {
 
     # FUNCTIONAL HOLD AFTER THE SHIFT EDITS
     read_constraints constraints/func.sdc
+    sram_pin_hold 0.05
     repair_timing -hold -hold_margin 0.05
     set_dont_use $delay_cells
     repair_design -slew_margin 20 -cap_margin 20

@@ -12,6 +12,7 @@ CHANNEL_UM = 60.0
 SRAM_GRID_UM = 6.9
 SRAM_TOP_OFFSET_UM = 0.0
 INVERTER_REACH_UM = 25.0
+HOLD_CELL = r"__dlygate4sd3_1$"
 HALO_UM = 5.0
 SIGNAL_PIN_LAYERS = {"met2", "met3"}
 SUPPLY_LAYERS = {"met1", "met4", "met5"}
@@ -218,10 +219,27 @@ def check_pin_inverters(macros, dbu):
             check(inverter.isDoNotTouch(), "inverter %s is not dont_touch" % inverter.getName())
             feed = inverter.findITerm("A").getNet()
             register = driver_of(feed) if feed is not None else None
+            anchor = cell
+            # The ECO puts one held delay cell between the register and the inverter where hold at the
+            # pin is short (flow/eco.tcl, SRAM pin hold); the register must then sit beside that cell.
+            if register is not None and re.search(HOLD_CELL, register.getInst().getMaster().getName()):
+                hold_cell = register.getInst()
+                check(hold_cell.isDoNotTouch(), "hold cell %s before %s is not dont_touch" % (hold_cell.getName(), label))
+                check(len([other for other in feed.getITerms() if not other.isOutputSignal()]) == 1,
+                      "hold cell %s before %s drives other pins" % (hold_cell.getName(), label))
+                spot = hold_cell.getBBox()
+                reach = (abs(spot.xMin() - cell.xMin()) + abs(spot.yMin() - cell.yMin())) / dbu
+                check(reach <= INVERTER_REACH_UM, "hold cell %s is %.1f um from its pin inverter" % (hold_cell.getName(), reach))
+                feed = hold_cell.findITerm("A").getNet()
+                register = driver_of(feed) if feed is not None else None
+                anchor = spot
+                if register is not None and not re.search(r"__[a-z]*df[a-z]*_\d+$", register.getInst().getMaster().getName()):
+                    check(False, "hold cell %s before %s is driven by %s, not a register" % (
+                        hold_cell.getName(), label, register.getInst().getMaster().getName()))
             if check(register is not None, "inverter %s has no driver" % inverter.getName()):
                 spot = register.getInst().getBBox()
-                reach = (abs(spot.xMin() - cell.xMin()) + abs(spot.yMin() - cell.yMin())) / dbu
-                check(reach <= INVERTER_REACH_UM, "register %s is %.1f um from its pin inverter" % (register.getInst().getName(), reach))
+                reach = (abs(spot.xMin() - anchor.xMin()) + abs(spot.yMin() - anchor.yMin())) / dbu
+                check(reach <= INVERTER_REACH_UM, "register %s is %.1f um from the cell that it drives, the pin inverter or its hold cell" % (register.getInst().getName(), reach))
             if check(feed is not None, "inverter %s has no input" % inverter.getName()):
                 # Antenna diodes and the next flop's scan input may share the register's output.
                 loads = [other for other in forward_loads(feed) if other.getMTerm().getName() not in ("SCD", "DIODE")]
