@@ -98,9 +98,9 @@ puts $eco_report [slack_line "$eco_input"]
 # lies below the margin at ss or ff gets one delay cell between the register and the inverter, of
 # the kind that hold repair inserts, ahead of the round's last hold repair, which then sees the
 # register's lighter load. The cell and its output net are held like the inverter and its
-# input net; the register's output net, which now feeds the cell, stays held too. The sole such
-# path of run 26 ran from u_srv0.read_address_n[7] to the survivor SRAM's addr1[7], with 0.0285 ns
-# at ff and about 11 ns of setup slack at ss.
+# input net; the register's output net, which now feeds the cell, stays held too. The paths into
+# the SRAM address and mask pins have 10 ns of setup slack or more at ss, of which the cell takes
+# about 1.3 ns.
 proc sram_pin_hold {margin} {
     global block db_handle eco_report
     set master [$db_handle findMaster sky130_fd_sc_hd__dlygate4sd3_1]
