@@ -353,7 +353,8 @@ Release 2.1
 ===========
 
 Release 2.1 changes the status crossing in ``eq_cdc`` and is laid out
-afresh. The row below is the case that led to it.
+afresh. The first row is the case that led to it; the second is a case of
+its first layout (run 26).
 
 .. list-table::
    :header-rows: 1
@@ -383,4 +384,19 @@ afresh. The row below is the case that led to it.
      - passes on the RTL of release 2.1; fails on the bad input with a torn
        copy at six of the 15 points; the eleven runs with the RTL
        assertions pass
+   * - 2.1-R2
+     - Hold at an SRAM address pin whose SRAM clock comes 0.27 ns after its
+       register at ff (``u_srv0``'s ``addr1[7]``, +0.0285 ns in run 26).
+       The nets on both sides of the pin inverter are held, so hold repair
+       cannot pad the path.
+     - medium
+     - The ECO's timing rounds put one held ``dlygate4sd3_1`` between the
+       register and the inverter of each SRAM pin whose hold slack at ss or
+       ff is below 0.05 ns (specification, *Timing budgets*).
+     - sign-off hold at ff; ``scripts/floorplan/check_floorplan.py`` holds
+       the cell within reach of the inverter and the register, held, and
+       driving the inverter alone
+     - run 29: four cells, those pins 0.43 ns or more, worst hold +0.047 ns
+       elsewhere; the floorplan check passes, and failed by hand on two bad
+       inputs (the cell 100 um away; the cell not held)
 

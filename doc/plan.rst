@@ -1193,13 +1193,14 @@ clock pin is 140 ps at tt against the 135 ps targeted: a spare flop in the
 north-east corner on its nearest leaf, a gated region's leaf with 626 um of
 wire.
 
-On release 2.1's final layout (run 26, the clean run that signed the release
-off), ``clk``'s mean arrival is 5.000 ns at ss, 2.790 ns at tt and 1.873 ns
-at ff, with the whole tree spread over 1.366, 0.730 and 0.485 ns, and the
-port registers lie within 0.263, 0.111 and 0.075 ns of the mean in
-``func``. ``pclk``'s mean is 4.751 ns at ss. The worst clock-tree pin is
-0.447 ns at ss, a branch buffer's input on the north branch, and the worst
-register clock pin 121 ps at tt, ``clear_start``. The tree stage had lifted
+On release 2.1's final layout (run 29, the clean run that signed the release
+off), ``clk``'s mean arrival is 4.995 ns at ss, 2.786 ns at tt and 1.870 ns
+at ff, with the whole tree spread over 1.368, 0.730 and 0.486 ns, and the
+port registers lie within 0.271, 0.118 and 0.077 ns of the mean in
+``func``. ``pclk``'s mean is 4.750 ns at ss. The worst clock-tree pin is
+0.448 ns at ss, a branch buffer's input on the north branch, and the worst
+register clock pin 122 ps at tt, a spare flop among the ``u_sta1`` read
+address registers; ``clear_start`` is 114 ps. The tree stage had lifted
 that late port register onto a copy of its leaf's parent placed beside that
 parent, far from it (207 ps at tt on the routed layout). The ECO's drive
 round moves any clock buffer that drives a register clock pin over 145 ps
@@ -1231,7 +1232,7 @@ the banded tree and the spur it dropped the rule from the guides of three
 feeds (GRT-0273), and the detailed route put it on all 431 nets, clean,
 with 94,228 um of wire at the rule's width and 922 um tapered to the
 default width next to pins (run 15, ``make check-clock-rule``; 94,331 and
-979 um in run 17; 439 nets, 96,341 and 985 um in release 2.1's run 26, whose
+979 um in run 17; 439 nets, 96,337 and 974 um in release 2.1's run 29, whose
 global route, with the SRAMs' top edges on its grid, dropped the rule from
 no net). The ECO
 rounds keep the rule and route the ruled nets afresh, because the second
@@ -1297,7 +1298,13 @@ Liberty only for both macros, so every macro timing figure is an estimate.
 The kit's macro Liberty puts a 0.04 ns slew limit on every address and
 write-mask pin (128 pins), and the timer cannot relax it. Each pin is driven
 by its own inverter, which the flow makes a ``clkinv_16`` and fixes beside
-the pin, with the register in front of it. No cell meets 0.04 ns at ss, so
+the pin, with the register in front of it. The nets on both sides of the
+inverter are held, so hold repair cannot pad a path to the pin; where hold
+at the pin is below 0.05 ns at ss or ff, the ECO's timing rounds put one
+held delay cell (``dlygate4sd3_1``) between the register and the inverter
+(four pins in run 29, the read addresses 7 and 8 of ``u_srv0`` and
+``u_smp0``, which the SRAM clocks up to 0.27 ns after the register at ff).
+No cell meets 0.04 ns at ss, so
 each pin is listed in the sign-off configuration with the slew that the last
 routed run measured as its reason.
 

@@ -9,25 +9,26 @@ with per-survivor feedback of the fifth tap, and sends 116 six-bit soft bits
 with a timing offset and an SNR code to the channel decoder. It is built for
 sky130hd at 78 MHz on the fab's approved cell list, with six SRAM macros.
 
-**Status: release 2.1 is signed off.** Release 2.1 is commit 05f3e06: the
-flow of commit cf90703 and the figure record of its layout; the commits after
-it add documents and run records only. Run 26, `make signoff THREADS=8
-SIGNOFF_FLAGS=--release` on a clean clone with an empty `build/` and `HOME`,
-ended in `SIGNOFF PASS` with `release` true and every own script and bad
-input passing, make exit 0 (run record *Runs 25 and 26: release 2.1*). Its
-clone was taken at cf90703; while its flow ran, before its sign-off step, the
-clone was moved to 05f3e06, which changes `runs/signoff.csv` only, a file
-that no flow stage reads. That record was written by `signoff --record` on a
-copy of run 25's build, whose layout run 26 rebuilt (the same netlists, DEF
-and GDS).
+**Status: release 2.1 is signed off.** Release 2.1 is commit 0e27823: the
+flow of commit f5a3e84 (0e27823 corrects a comment in it), and the figure
+record of its layout (commit c557ef6); the commits after it add documents
+and run records only. Run 29, `make signoff THREADS=8
+SIGNOFF_FLAGS=--release` on a clean clone of 0e27823 with an empty `build/`
+and `HOME`, ended in `SIGNOFF PASS` with `release` true and every own script
+and bad input passing, make exit 0 (run record *Runs 27 to 29: hold at the
+SRAM address pins*). The record was written by `signoff --record` on run
+27's build, whose layout run 29 rebuilt (the same netlists, DEF and GDS).
+Release 2.1's first layout (commit 05f3e06, run 26) left hold at ff at
++0.0285 ns, below release 2.0's; this layout replaces it, and its views
+replace run 26's.
 Releases 2.0 (commit 000d6a1, run 17) and 1.2 (commit 8e2019b, run 12) stay
 signed off and buildable. Three of the own targets that release 2.0 set
-are missed (*Open items*): hold at ff (+0.0285 ns against +0.048, and below
-release 2.0's +0.038), cell area (+2.2% without the spares against 1%) and
-power (92.71 mW against 91.3). Setup at ss (+0.842 ns against +0.621) and
-the register clock-pin slew at tt (121 ps against 135) meet theirs.
+are missed (*Open items*): hold at ff (+0.047 ns against +0.048; release
+2.0 had +0.038), cell area (+2.1% without the spares against 1%) and power
+(92.70 mW against 91.3). Setup at ss in `func` (+0.812 ns against +0.621)
+and the register clock-pin slew at tt (122 ps against 135) meet theirs.
 
-<img src="runs/r26_release_2_1.png" width="240" alt="release 2.1 layout of run 26, with the clock-tree cells in magenta and the spare groups in black">
+<img src="runs/r29_release_2_1.png" width="240" alt="release 2.1 layout of run 29, with the clock-tree cells in magenta and the spare groups in black">
 
 ## Release 2.1
 
@@ -55,26 +56,36 @@ changed where release 2.1's first builds failed:
 - The tree stage ends without the placer's mirroring pass. That pass broke
   a tie between two equal clock feed buffers in one column differently from
   run to run, so that the same inputs gave two databases, and one of them
-  did not route (runs 22 and 23). Runs 25 and 26, each from an empty
-  `build/`, wrote the same databases byte for byte through the detailed
-  route, and the same final netlist, DEF and GDS (apart from its dates).
+  did not route (runs 22 and 23). Runs 25, 26, 28 and 29, each from an
+  empty `build/` (runs 25 and 26 of commit cf90703, 28 and 29 of f5a3e84
+  and 0e27823, whose flow is the same up to the ECO), wrote the same routed
+  database byte for byte; runs 25 and 26 wrote the same final netlist, DEF
+  and GDS (apart from its dates), and so did runs 27 and 29.
 - Each SRAM's top edge lies on a line of the global route's 6.9 um grid; it
   stood 0.8 um above one. There the global route found no room for some of
   the read data pins, needed 50 rounds and more, took the double-width rule
   off clock nets near them, and stopped in four of five layouts (run record
-  *Run 24 and the probes of the tree stage and the global route*). Run 26's
+  *Run 24 and the probes of the tree stage and the global route*). Run 29's
   global route ended after 12 rounds with every clock net's rule kept.
+- The ECO's timing rounds put one delay cell (`dlygate4sd3_1`, the kind
+  that hold repair inserts) between an SRAM pin register and its pin
+  inverter where hold at the SRAM pin is below 0.05 ns at ss or ff. The nets
+  on both sides of a pin inverter are held (`dont_touch`), so hold repair
+  cannot pad them; the cell and its output net are held too. Run 29's first
+  round put four there, on `addr1[7]` and `addr1[8]` of `u_srv0` and
+  `u_smp0`, and hold at ff rose from +0.0285 ns (run 26, `u_srv0`'s
+  `addr1[7]`) to +0.047 ns; those pins now have 0.43 ns or more.
 - A fourth ECO round takes out the hold cells on port paths that the drive
   round's extracted layout no longer needs, by the rule of
   `flow/port_hold_report.tcl` (`flow/eco_port_hold.tcl`; five cells in run
-  26, on `rx_i0[3:0]` and `rx_q1[1]`).
+  29, on `rx_i0[3:0]` and `rx_q1[1]`).
 - The drive round of the ECO moves a clock buffer that drives a register
   clock pin over 145 ps at tt halfway from the driver of its input to the
-  centroid of its loads (`flow/eco_clock.tcl`; in run 26 `clk_port_late_1`,
+  centroid of its loads (`flow/eco_clock.tcl`; in run 29 `clk_port_late_1`,
   which gave `clear_start` 207 ps at tt).
 - The ECO rounds' detailed route runs again where it stops on a pin without
   an access point (DRT-1231), after removing the wires of that cell's nets;
-  run 26's first round stopped so once, on a flop that it had not touched.
+  run 29's first round stopped so once, on a flop that it had not touched.
 
 The top must take every view again (GDS, netlists, SPEF, Liberty, SDC, LEF
 abstract), redo its timing, DRC, LVS, antenna checks and scan patterns, and
@@ -159,33 +170,33 @@ Release 1.2's `make signoff` built release 1.1 first, from its commit, into
 
 ## Targets and measured results
 
-Release 2.1's figures are from run 26, release 2.0's from run 17, sign-off
+Release 2.1's figures are from run 29, release 2.0's from run 17, sign-off
 unless the source says otherwise. The rows marked *2.0 target* are the
 targets that release 2.0 set itself against release 1.2 (run 12), and
 release 2.1 is held to them too. Figures marked *estimate* rest on the
 SRAMs' Liberty, which the kit gives at the typical corner only (sign-off
 uses it at every corner).
 
-| Target | Required | Release 2.1 (run 26) | Release 2.0 (run 17) | Source |
+| Target | Required | Release 2.1 (run 29) | Release 2.0 (run 17) | Source |
 |---|---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | 12.82 ns, setup slack >= 0; *2.0 target*: at most 0.1 ns below release 1.2 (+0.721) | +0.842 ns func; shift +0.122 ns, on `rst_n`'s path through the reset tree, which the shift SDC holds to 10 ns | +1.027 ns, +0.949 ns | sign-off |
-| Hold at ff, 1.95 V, -40 C, 50 ps | >= 0; *2.0 target*: at most 0.03 ns below release 1.2 (+0.078) | +0.0285 ns, both modes, `u_srv0.read_address_n[7]` to the survivor SRAM's `addr1[7]` (*estimate*; missed, see Open items); +0.032 at tt, +0.037 at ss, on the same pin | +0.038 ns, both modes, on the survivor SRAM's `addr1[8]` (*estimate*); +0.048 tt, +0.054 ss | sign-off |
-| Port registers about the mean clock arrival | 0.5 ns func, 1.5 ns shift, every corner; *2.0 target*: 0.45 ns func | func 0.263 ns ss, 0.111 tt, 0.075 ff; shift 1.121 ns at ss | func 0.323 ss, 0.208 tt, 0.148 ff; shift 1.082 ss | sign-off clocks |
-| Register clock-pin slew at tt | <= 150 ps; *2.0 target*: 135 ps | 121 ps, `clear_start` (after the ECO's clock round moved its leaf buffer); none of 6,726 pins over 150 | 140 ps | sign-off clocks |
-| Clock-tree pin slew, both modes, three corners | <= 0.5 ns (both SDCs) | worst 0.447 ns at ss, a branch buffer's input on the north branch (`clknet_0_clk_branch_north_2_net4605`); none over | 0.427 ns | `flow/clock_report.tcl` |
+| Core clock at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | 12.82 ns, setup slack >= 0; *2.0 target*: at most 0.1 ns below release 1.2 (+0.721) | +0.812 ns func; shift +0.034 ns, on `rst_n`'s path through the reset tree, which the shift SDC holds to 10 ns (see Open items) | +1.027 ns, +0.949 ns | sign-off |
+| Hold at ff, 1.95 V, -40 C, 50 ps | >= 0; *2.0 target*: at most 0.03 ns below release 1.2 (+0.078) | +0.047 ns, both modes, `u_seq.clear_issued` to `u_sta0.din0[31]` (missed by 0.001 ns, see Open items); +0.098 at tt, +0.166 at ss; the SRAM pins 0.43 ns and more after the ECO's SRAM pin hold cells | +0.038 ns, both modes, on the survivor SRAM's `addr1[8]` (*estimate*); +0.048 tt, +0.054 ss | sign-off |
+| Port registers about the mean clock arrival | 0.5 ns func, 1.5 ns shift, every corner; *2.0 target*: 0.45 ns func | func 0.271 ns ss, 0.118 tt, 0.077 ff; shift 1.122 ns at ss | func 0.323 ss, 0.208 tt, 0.148 ff; shift 1.082 ss | sign-off clocks |
+| Register clock-pin slew at tt | <= 150 ps; *2.0 target*: 135 ps | 122 ps, `spare_00_08_flop` and the `u_sta1` read address registers on its leaf (`clear_start` 207 ps before the ECO's clock round moved its leaf buffer); none of 6,726 pins over 150 | 140 ps | sign-off clocks |
+| Clock-tree pin slew, both modes, three corners | <= 0.5 ns (both SDCs) | worst 0.448 ns at ss, a branch buffer's input on the north branch (`clknet_0_clk_branch_north_2_net4605`); none over | 0.427 ns | `flow/clock_report.tcl` |
 | Data slew and capacitance | 1.0 ns (was 1.5) and the cells' limits | met: no pin over at any corner (SRAM pin limits and loads from the macro Liberty, *estimate*; SRAM address and mask pins held to the SDC, see Open items) | met | sign-off electrical |
-| `clk` insertion at ss | *2.0 target*: mean below 5.74 ns | mean 5.000 ns, latest register 6.121 ns, whole-tree skew 1.366 ns | mean 5.268 ns, latest 6.350 ns, skew 1.356 ns | `flow/clock_report.tcl` |
-| Double-width rule above the leaves | every clock net above the leaves, routed clean | 439 nets, 96,341 um at the rule's width, 985 um tapered at pins, none unrouted; the global route dropped the rule from none | 431 nets, 94,331 um | `make check-clock-rule` |
+| `clk` insertion at ss | *2.0 target*: mean below 5.74 ns | mean 4.995 ns, latest register 6.117 ns, whole-tree skew 1.368 ns | mean 5.268 ns, latest 6.350 ns, skew 1.356 ns | `flow/clock_report.tcl` |
+| Double-width rule above the leaves | every clock net above the leaves, routed clean | 439 nets, 96,337 um at the rule's width, 974 um tapered at pins, none unrouted; the global route dropped the rule from none | 431 nets, 94,331 um | `make check-clock-rule` |
 | Spare cells | 200 um grid, 1 to 2% of the cells | 684 in 76 groups, 1.11%, 9,509 um2; none used | same | `make check-spares` |
-| Scan connections | *2.0 target*: reported beside release 1.2 (255,560 um, longest 2,577 um) | 225,141 um of hops, longest 1,749 um; 8 chains, `clk` chains 908 or 909 flops | 230,484 um, longest 2,038 um | `scripts/scan/scan_wires.py` |
+| Scan connections | *2.0 target*: reported beside release 1.2 (255,560 um, longest 2,577 um) | 225,150 um of hops, longest 1,749 um; 8 chains, `clk` chains 908 or 909 flops | 230,484 um, longest 2,038 um | `scripts/scan/scan_wires.py` |
 | Hold cells on port paths | none that its ff slack does not need | 96 on port paths, none on an output, all needed; the ECO's last round took out five | 102, all needed | `flow/port_hold_report.tcl` |
 | Clock-domain crossings, both modes | every crossing listed and structured | pass, 11 of 11 items | pass | sign-off |
 | Core reset during status rounds | no torn or stale status copy (ports and registers, *Where requests meet*) | pass, 15 resets with the reset tree's skew modelled; the bad input (release 2.0's `eq_cdc`) fails | not tested; a torn copy is possible | `make check-cdc-reset` |
 | Burst interval, sustained | <= 1,600 cycles | 1,363 cycles at BMU_COUNT 4 | 1,363 | testbench workload |
 | Size | about 38,000 cells (estimate); the specification's limit 76,000 | 52,530 standard cells after synthesis (by unit in the specification, *Cells by unit*) | 52,400 | sign-off size |
 | Outline | 1.5:1, west edge long, die area 4.820 to 4.845 mm² | 1795.8 x 2693.8 um, 4.838 mm², 47.2% utilization | same outline, 47.3% | sign-off goals |
-| Cell area | *2.0 target*: within 1% of 630,178 um2 without spares | 653,408 um2, 643,899 um2 without the spares (+2.2%, missed, see Open items) | 656,979 um2, 647,470 without spares (+2.7%) | sign-off, `make check-spares` |
-| Power on the workload, tt | *2.0 target*: at most 91.3 mW | 92.71 mW (missed, see Open items), clock group 18.07 mW, macros 53.32 mW; the total and the macros' share are *estimates* | 93.41 mW, clock group 18.67 mW (*estimate*) | sign-off power |
+| Cell area | *2.0 target*: within 1% of 630,178 um2 without spares | 653,229 um2, 643,720 um2 without the spares (+2.1%, missed, see Open items) | 656,979 um2, 647,470 without spares (+2.7%) | sign-off, `make check-spares` |
+| Power on the workload, tt | *2.0 target*: at most 91.3 mW | 92.70 mW (missed, see Open items), clock group 18.07 mW, macros 53.32 mW; the total and the macros' share are *estimates* | 93.41 mW, clock group 18.67 mW (*estimate*) | sign-off power |
 | Static IR drop, 5 mW per SRAM | <= 3% per rail | 0.045% (*estimate*: SRAM current from the specification's figure) | 0.044% | sign-off |
 | DRC, LVS and antennas on the GDS | clean | clean | clean | sign-off |
 | Equivalence, RTL and gate-level simulation | pass | pass | pass | sign-off equiv, rtl, gatesim |
@@ -196,7 +207,7 @@ uses it at every corner).
 | Coverage | 90% of lines and branches | 99.85% lines, 99.31% branches | same | sign-off coverage |
 | Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 17 of 20; two survivors are synchronizer flops that the RTL assertions caught on patched copies of an earlier RTL (specification, *Verification*) | 27 of 30 and 16 of 20 | sign-off mutants, `make check-rtl-asserts` |
 | Hand-off views | built from the final layout and checked | pass, port timing of the Liberty views within 20 ps of the layout | pass | `make handoff` |
-| Hand-off views against release 2.0 | abstract pins equal; moved port arcs listed | pins and outline equal (and equal to release 1.2's pin table in every hand-off check); 1,001 arc values moved by more than 20 ps, listed once from the layout of runs 25 and 26 | against 1.2: 994 | hand-off check, `scripts/handoff/compare_release.py` |
+| Hand-off views against release 2.0 | abstract pins equal; moved port arcs listed | pins and outline equal (and equal to release 1.2's pin table in every hand-off check); 1,001 arc values moved by more than 20 ps, listed once from the layout of runs 27 and 29 | against 1.2: 994 | hand-off check, `scripts/handoff/compare_release.py` |
 
 Release 1.2's front-end time (741 cycles on 600 bursts, at most 900) comes
 from the front-end unit bench of commit e495e20 and is unchanged with the
@@ -228,12 +239,13 @@ list, the scan-connection wire report, the report of hold cells on port
 paths and the routed wire of the clock nets with the double-width rule), the
 hand-off views with their check against the pin table of release
 1.2, and each own check's bad input. It fails if any part fails. The flow
-repeats exactly at a fixed thread count: release 2.1's runs 25 and 26, each
-from an empty `build/` in its own clone, wrote the same databases byte for
-byte through the detailed route and the same final netlist, DEF and GDS
-(apart from its dates; run 25 was resumed at the first ECO round after a
-fix that touched that round only), so the results quoted here are at eight threads. From an
-empty `build/`, run 26 took 161 minutes on this machine.
+repeats exactly at a fixed thread count: runs 25, 26, 28 and 29, each from
+an empty `build/` in its own clone, wrote the same routed database byte for
+byte; runs 25 and 26 (flow of commit cf90703) and runs 27 and 29 (flow of
+commit f5a3e84; run 27 resumed from run 26's routed database) wrote the same
+final netlist, DEF and GDS (apart from its dates), so the results quoted
+here are at eight threads. From an empty `build/`, run 29 took 149
+minutes on this machine.
 
 The sign-off compares its figures with `runs/signoff.csv`. The tool renews
 that record only in a run of its own: `make signoff SIGNOFF_FLAGS=--record`,
@@ -283,49 +295,57 @@ sky130A PDK with sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
 
 ## Open items
 
-Release 2.1 is signed off (run 26). What remains, with its reason:
+Release 2.1 is signed off (run 29). What remains, with its reason:
 
 - Three of the own targets that release 2.0 set are missed. Each figure is
-  run 26's, against release 2.0's run 17; this is the first layout of the
-  present flow, and none of the three has been worked on in it:
-  - Hold at ff: +0.0285 ns against +0.048, and below release 2.0's +0.038.
-    The worst path runs from `u_srv0.read_address_n[7]` through its pin
-    inverter to the survivor SRAM's `addr1[7]`, which is clocked 0.27 ns
-    after the register at ff; the slack rests on the SRAM's typical-only
-    Liberty (*estimate*). The nets into the SRAM pin inverters are held
-    (`dont_touch`), so the ECO's hold repair does not pad them. The next
-    worst, +0.049 ns, is a port path (`rx_q1[1]`).
-  - Cell area: 643,899 um2 without the spares, +2.2% on release 1.2's
-    630,178 (1% asked); 653,408 um2 with them (release 2.0: +2.7%). The
+  run 29's, against release 2.0's run 17:
+  - Hold at ff: +0.047 ns against +0.048 (release 2.0: +0.038), on
+    `u_seq.clear_issued` to the scan input (SCD) of `u_sta0.din0[31]`,
+    timed in `func` too, with no hold cell. Its flop hangs on the clock
+    copy `clk_port_late_1`, which the drive round moves after the last hold
+    repair; the second round's hold repair, which pads to 0.05 ns on its
+    own estimate, left the path there, and sign-off's extraction reads
+    0.047 ns (0.051 on run 26's layout). The next worst are the `rx_i0[3]`
+    port paths at +0.048 ns. The SRAM address path that set run 26's
+    +0.0285 ns now has a held delay cell and 0.43 ns.
+  - Cell area: 643,720 um2 without the spares, +2.1% on release 1.2's
+    630,178 (1% asked); 653,229 um2 with them (release 2.0: +2.7%). The
     share of the 1.0 ns data slew limit, the clock tree's balance and the
     repair cells was not measured.
-  - Power on the workload at tt: 92.71 mW against 91.3 (release 2.0: 93.41).
+  - Power on the workload at tt: 92.70 mW against 91.3 (release 2.0: 93.41).
     The clock group is 18.07 mW against release 1.2's 16.6, more than the
     whole difference: the balance's delay stages, the channel feeds and the
     double-width wires. How much each adds was not measured.
-- Setup in the shift mode at ss is +0.122 ns (release 2.0: +0.949): `rst_n`
-  reaches every flop through the reset tree in shift, which the shift SDC
-  holds to 10 ns, and on this placement that tree takes 4.6 ns from the port
-  to the farthest diode on it. The ECO repairs shift setup with a 1.2 ns
-  margin and left it there; why the tree grew was not investigated.
+- Setup in the shift mode at ss is +0.034 ns (release 2.0: +0.949; run 26:
+  +0.122): `rst_n` reaches every flop through the reset tree in shift,
+  which the shift SDC holds to 10 ns from the port budget's reference
+  register (5.24 ns at ss), and on this placement the tree takes 4.7 ns from
+  the port to its farthest pin, an antenna diode (`ANTENNA_1389`). The ECO
+  repairs shift setup with a 1.2 ns margin, but its own estimate read
+  +0.03 to +0.05 ns after the repair in the second and third rounds, so
+  the repair did not reach that margin on this path; why was not
+  investigated. Against run 26 the path is 0.09 ns slower, most of it on
+  the reset tree's repeater `wire5668`, whose load `load_slew5669` drives
+  3 pins in run 29 and 14 in run 26.
 - The tree stage lifts late port registers onto a copy of their leaf's
   parent placed beside that parent, and checks the leaves' slew before,
-  not after. On run 26's layout that gave `clear_start` 207 ps at tt before
+  not after. On run 29's layout that gave `clear_start` 207 ps at tt before
   the ECO's clock round moved the copy (121 ps after). The round keeps the
   moved nets' old extracted parasitics in its session, so its own hold
   repair does not see the move.
-- The ECO's first round stopped once in run 26's detailed route on a pin
+- The ECO's first round stopped once in run 29's detailed route on a pin
   without an access point (DRT-1231, `staging_tsc[84]`'s `RESET_B`, a flop
   that the round had not touched); the round now removes the wires of that
   cell's nets and routes again, which passed. Why the router found no access
   point there was not investigated.
 - The global route's grid is fixed at the die's origin (`-grid_origin` left
   it where it was in a probe), so the SRAMs' top edges are placed on its
-  lines instead. The global route of run 26 still needed 12 rounds against
+  lines instead. The global route of run 29 still needed 12 rounds against
   overflow; how close the layout stays to overflow at the SRAMs' pins was
   not measured.
-- The first ECO round adds 236 cells, 167 of them hold cells, and resizes
-  260 (run 26), for slew and hold on the routed layout's extraction that
+- The first ECO round adds 240 cells, 167 of them hold cells from hold
+  repair and four the SRAM pin hold cells, and resizes 260 (run 29), for
+  slew and hold on the routed layout's extraction that
   the estimates before routing missed. The rounds list every edit in
   `build/flow/eco*.rpt`; no round adds a clock-tree cell, the third moves
   one and the fourth removes five hold cells.
@@ -337,8 +357,8 @@ Release 2.1 is signed off (run 26). What remains, with its reason:
   change from round to round.
 - With the SRAMs' top edges 0.8 um above the global route's grid, the
   global route dropped the rule from the guides of a few feeds (GRT-0273).
-  In run 26 it dropped none, and the detailed route routes all 439 nets at
-  the rule's width, with 985 um tapered next to pins.
+  In run 29 it dropped none, and the detailed route routes all 439 nets at
+  the rule's width, with 974 um tapered next to pins.
 - The drive round's repeaters follow the routed wire, including its
   detours round the SRAMs; why the global route takes such detours was not
   investigated.
@@ -366,7 +386,12 @@ Release 2.1 is signed off (run 26). What remains, with its reason:
   core reset during a status round was not run.
 - `flow/port_hold_report.tcl` and `scripts/scan/scan_wires.py` were seen to
   fail on their bad inputs once (release 1.2's layout, and a chain file that
-  names a missing flop), by hand; `make signoff` runs neither bad input.
+  names a missing flop), by hand; `make signoff` runs neither bad input. The
+  same holds for the floorplan check's rule on the SRAM pin hold cells: it
+  failed on run 26's layout with such a cell added 100 um away, and with
+  one not held, by hand (run record *Runs 27 to 29: hold at the SRAM
+  address pins*); `make signoff` runs the floorplan check's pin-order bad
+  input only.
 - Six mutants survive in sign-off's draw (27 of 30 and 17 of 20 caught).
   Two are the never-reset second stages of the awake and status-acknowledge
   synchronizers, which the RTL assertions caught on patched copies of an
