@@ -152,6 +152,149 @@ proc sram_pin_hold {margin} {
     puts $eco_report [slack_line "after the SRAM pin hold cells"]
 }
 
+# SHIFT PATH TRUNKS
+# In shift the resets reach the flops straight from their ports under the SDC's 10 ns bound. The
+# tree that placement and the repairs build for them is a chain of buffers that each drive a branch
+# and pass the signal on, some of them placed out at a side branch, so that the chain runs out and
+# back. Its far ends include antenna diodes, which are unclocked: they meet the bound with no capture
+# clock latency, while the flops' reset pins are timed by their recovery checks. For the worst shift
+# path at ss, while its slack lies below the margin, the step looks for the stretch between a cell's
+# output and a later buffer's input, with only buffers between them, that a new chain of buf_16 on
+# the straight line would pass fastest, one stage of stage_delay ns for each spacing um. If that
+# gains more than min_gain ns on the path's own arrival, the chain goes in, fed from the cell's
+# output net, and takes over the later buffer's input pin. Only buffers are passed, so the chain
+# carries the same signal. The old chain keeps its other loads; a buffer left without loads goes,
+# and so on up the old chain. Ten chains at most are built in a round.
+proc shift_trunks {margin spacing stage_delay min_gain} {
+    global block dbu db_handle eco_output eco_report touched_nets
+    set master [$db_handle findMaster sky130_fd_sc_hd__buf_16]
+    set built 0
+    set removed 0
+    set old_nets {}
+    for {set pass 1} {$pass <= 10} {incr pass} {
+        set path_end [lindex [find_timing_paths -path_delay max -corner ss -group_path_count 1 -endpoint_path_count 1 -slack_max $margin] 0]
+        if {$path_end eq ""} break
+        set slack [get_property $path_end slack]
+        set stages {}
+        foreach point [get_property $path_end points] {
+            set pin [odb_pin [get_full_name [get_property $point pin]]]
+            if {$pin ne ""} {
+                lappend stages [list $pin [get_property $point arrival]]
+            }
+        }
+        set best ""
+        set best_gain $min_gain
+        for {set i 0} {$i < [llength $stages]} {incr i} {
+            lassign [lindex $stages $i] source source_arrival
+            if {![$source isOutputSignal] || [[$source getNet] isDoNotTouch]} continue
+            lassign [pin_xy $source] xs ys
+            # The chain may pass buffers only, so that it carries the same signal as the path.
+            for {set j [expr {$i + 1}]} {$j < [llength $stages]} {incr j} {
+                lassign [lindex $stages $j] target target_arrival
+                if {![$target isInputSignal]} continue
+                if {![is_buffer_pin $target]} break
+                if {$j < $i + 3 || [[$target getInst] isDoNotTouch] || [[$target getNet] isDoNotTouch]} continue
+                lassign [pin_xy $target] xt yt
+                set distance [expr {(abs($xt - $xs) + abs($yt - $ys)) / double($dbu)}]
+                set count [expr {max(1, int(ceil($distance / $spacing)) - 1)}]
+                set gain [expr {$target_arrival - $source_arrival - ($count + 1) * $stage_delay}]
+                if {$gain > $best_gain} {
+                    set best_gain $gain
+                    set best [list $source $target $count $distance]
+                }
+            }
+        }
+        if {$best eq ""} break
+        lassign $best source target count distance
+        lassign [pin_xy $source] xs ys
+        lassign [pin_xy $target] xt yt
+        set old_net [$target getNet]
+        set net [$source getNet]
+        for {set k 1} {$k <= $count} {incr k} {
+            incr built
+            set buffer [odb::dbInst_create $block $master ${eco_output}_shift_trunk_$built]
+            [$buffer findITerm A] connect $net
+            set net [odb::dbNet_create $block ${eco_output}_shift_trunk_net_$built]
+            [$buffer findITerm X] connect $net
+            set x [expr {$xs + ($xt - $xs) * $k / ($count + 1) - [$master getWidth] / 2}]
+            set y [expr {$ys + ($yt - $ys) * $k / ($count + 1) - [$master getHeight] / 2}]
+            $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+            $buffer setPlacementStatus PLACED
+        }
+        $target disconnect
+        $target connect $net
+        puts $eco_report "shift trunk: $count buffers from [$source getName /] to [$target getName /] over [format %.0f $distance] um, path slack [format %.3f $slack] ns, estimated gain [format %.2f $best_gain] ns"
+        # A buffer that the new chain leaves without loads goes, with the antenna diodes on its
+        # output net, which the reroute and the antenna repair after it replace where needed, and so
+        # on up the old chain.
+        while {[llength [$old_net getBTerms]] == 0} {
+            set driver [$old_net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set inst [$driver getInst]
+            if {![is_buffer_pin $driver] || [$inst isDoNotTouch]} break
+            set diodes {}
+            set loads 0
+            foreach iterm [$old_net getITerms] {
+                if {[regexp {__diode_2$} [[[$iterm getInst] getMaster] getName]]} {
+                    lappend diodes [$iterm getInst]
+                } elseif {$iterm ne $driver} {
+                    incr loads
+                }
+            }
+            if {$loads} break
+            set input_net [[$inst findITerm A] getNet]
+            foreach diode $diodes {
+                puts $eco_report "  removed [$diode getName], a diode on [$old_net getName]"
+                odb::dbInst_destroy $diode
+            }
+            puts $eco_report "  removed [$inst getName], left without loads"
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $old_net
+            incr removed
+            set old_net $input_net
+        }
+        lappend old_nets [$old_net getName]
+    }
+    # The old nets' wires still reach the pins that they lost, so those that are left are routed again.
+    foreach name [lsort -unique $old_nets] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            lappend touched_nets $net
+        }
+    }
+    puts $eco_report "shift trunks: $built buffers added, $removed removed"
+}
+# The odb pin of a timing pin's name, or "" for a port.
+proc odb_pin {name} {
+    global block
+    if {![regexp {^(.*)/([^/]+)$} $name -> inst_name term]} {
+        return ""
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+        return ""
+    }
+    set pin [$inst findITerm $term]
+    if {$pin eq "NULL"} {
+        return ""
+    }
+    return $pin
+}
+proc is_buffer_pin {pin} {
+    set master [[$pin getInst] getMaster]
+    if {[$master isBlock]} {
+        return 0
+    }
+    return [get_property [lindex [get_lib_cells */[$master getName]] 0] is_buffer]
+}
+proc pin_xy {pin} {
+    set box [[$pin getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # PLACEMENT BEFORE THE ECO
 remove_fillers
 set before {}
@@ -239,8 +382,13 @@ if {$eco_mode eq "timing"} {
 
     # SHIFT REPAIR
     # The resets reach every flop straight from their ports in shift, through a long tree that the
-    # diodes of the antenna repair slow further, so setup is repaired with a margin.
+    # diodes of the antenna repair slow further. The slow stretches of the tree get straight chains
+    # of buffers first, with the estimate of a chain stage taken from the extracted reset tree at ss
+    # (a buf_16 that drives 500 um of wire takes about 0.35 ns), and setup is then repaired with a
+    # margin.
     read_shift_constraints
+    shift_trunks 1.2 500 0.35 0.3
+    puts $eco_report [slack_line "shift after the trunks"]
     set_dont_use $delay_cells
     repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup -setup_margin 1.2
