@@ -354,7 +354,7 @@ Release 2.1
 
 Release 2.1 changes the status crossing in ``eq_cdc`` and is laid out
 afresh. The first row is the case that led to it; the second is a case of
-its first layout (run 26).
+its first layout (run 26), and the third one of its second (run 29).
 
 .. list-table::
    :header-rows: 1
@@ -398,5 +398,20 @@ its first layout (run 26).
        driving the inverter alone
      - run 29: four cells, those pins 0.43 ns or more, worst hold +0.047 ns
        elsewhere; the floorplan check passes, and failed by hand on two bad
-       inputs (the cell 100 um away; the cell not held)
+       inputs (the cell 100 um away; the cell not held); run 31: the same
+       four cells, 0.44 ns or more
+   * - 2.1-R3
+     - Setup in ``shift`` at ss, +0.034 ns in run 29 against the +0.635 ns
+       that release 2.0 set: ``rst_n`` to an antenna diode of the reset
+       tree, which meets the shift SDC's 10 ns bound with no capture
+       latency. The path ran out to two buffers at the west edge, placed
+       for side branches, and back; the shift repair did not shorten it.
+     - medium
+     - The ECO's timing rounds build straight chains of ``buf_16`` over the
+       reset tree's slow stretches, passing buffers only, ahead of the
+       shift repair (specification, *Timing budgets*).
+     - sign-off setup at ss in ``shift``; sign-off equivalence of the final
+       netlist with the RTL
+     - run 31: three chains, 11 buffers; ``shift`` setup at ss +1.371 ns,
+       equivalence passes
 

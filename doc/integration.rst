@@ -30,61 +30,63 @@ netlists, SPEF, Liberty, SDC and the LEF abstract), and run its timing, DRC,
 LVS, antenna checks and scan pattern generation again. The floorplan and the
 pin routing of the top stay as they are. Inside the block, each SRAM now
 stands 0.8 um lower than in release 2.0, with its top edge on a line of the
-global route's grid. The figures below are run 29's, the clean run that
-signed the release off; run 27 built the same layout. This layout replaces
-release 2.1's first one (commit 05f3e06, run 26), whose hold at ff was
-+0.0285 ns at an SRAM address pin: four SRAM address pins now have a held
-delay cell between their register and their pin inverter, and every view
-differs from run 26's. A top that took run 26's views must take these.
+global route's grid. The figures below are run 31's, the clean run that
+signed the release off; run 30 built the same layout. This layout replaces
+release 2.1's earlier ones (commit 05f3e06, run 26, and commit 0e27823,
+run 29). Against run 26's, four SRAM address pins have a held delay cell
+between their register and their pin inverter; against run 29's, the reset
+tree has three straight chains of buffers from the test-mode reset mux,
+which take ``rst_n``'s path in ``shift`` from +0.034 to +1.371 ns of slack
+at ss. Every view differs from theirs, and a top that took them must take
+these.
 
 - 76 groups of spare cells, 684 cells and 9,509 um², on the same grid as
-  release 2.0; none is used. The standard-cell area is 653,229 um² with
-  them and 643,720 um² without.
+  release 2.0; none is used. The standard-cell area is 653,230 um² with
+  them and 643,721 um² without.
 - The scan chains hold 6,726 flops (one more than release 2.0: the status
   crossing's new flop), the ``clk`` chains 908 or 909, so the shift still
-  takes 909 cycles. Hops from Q to the next SCD pin: 225,150 um, the
+  takes 909 cycles. Hops from Q to the next SCD pin: 225,151 um, the
   longest 1,749 um.
-- 96 hold cells lie on port paths at ff, all on inputs and all needed by the
+- 95 hold cells lie on port paths at ff, all on inputs and all needed by the
   port hold report's rule; none is on an output path. The ECO's last round
-  took out five that the drive round's layout no longer needed.
-- 439 clock nets above the leaves carry the double-width rule, 96,337 um at
+  took out six that the drive round's layout no longer needed.
+- 439 clock nets above the leaves carry the double-width rule, 96,438 um at
   the rule's width.
-- The worst hold slack at ff, +0.047 ns, is inside the block, from
-  ``u_seq.clear_issued`` to the scan input of ``u_sta0.din0[31]``. The
-  SRAM address and mask pins have 0.43 ns or more; their slack rests on the
-  SRAMs' typical-only Liberty.
-- In the shift mode, ``rst_n``'s path through the reset tree ends 0.034 ns
-  inside the shift SDC's 10 ns bound at ss: 4.7 ns from the port to the
-  farthest pin of the tree (run 26: 0.12 ns; release 2.0's worst shift
-  setup: +0.949 ns).
+- The worst hold slack at ff, +0.043 ns, is on the port path from
+  ``rx_i0[11]`` to ``u_ingress.entry0[47]``. The SRAM address and mask pins have 0.07 ns or more (the
+  four with a hold cell 0.44 ns or more); their slack rests on the SRAMs'
+  typical-only Liberty.
+- In the shift mode, ``rst_n``'s path through the reset tree ends 1.371 ns
+  inside the shift SDC's 10 ns bound at ss, at an antenna diode 3.4 ns from
+  the port (release 2.0's worst shift setup: +0.949 ns).
 
 Clock insertion and skew, release 2.1
 -------------------------------------
 
-From run 29's own clock report, the same in ``func`` and ``shift``,
+From run 31's own clock report, the same in ``func`` and ``shift``,
 counted as for release 2.0 below:
 
 =======  ================  =============  =============  =============
 Clock    Figure            ss_100C_1v60   tt_025C_1v80   ff_n40C_1v95
 =======  ================  =============  =============  =============
-clk      mean arrival      4.995 ns       2.786 ns       1.870 ns
-clk      insertion         6.117 ns       3.379 ns       2.261 ns
-clk      whole-tree skew   1.368 ns       0.730 ns       0.486 ns
-pclk     mean arrival      4.750 ns       2.666 ns       1.807 ns
-pclk     insertion         4.788 ns       2.690 ns       1.825 ns
-pclk     whole-tree skew   0.078 ns       0.049 ns       0.035 ns
+clk      mean arrival      5.006 ns       2.793 ns       1.875 ns
+clk      insertion         6.133 ns       3.380 ns       2.263 ns
+clk      whole-tree skew   1.373 ns       0.725 ns       0.483 ns
+pclk     mean arrival      4.751 ns       2.666 ns       1.807 ns
+pclk     insertion         4.786 ns       2.689 ns       1.823 ns
+pclk     whole-tree skew   0.074 ns       0.047 ns       0.034 ns
 =======  ================  =============  =============  =============
 
-The Liberty views carry ``clk``'s latency at its port as 6.067 ns at ss,
-3.350 ns at tt and 2.241 ns at ff (hand-off check).
+The Liberty views carry ``clk``'s latency at its port as 6.083 ns at ss,
+3.352 ns at tt and 2.243 ns at ff (hand-off check).
 
 Port arcs against release 2.0
 -----------------------------
 
-The views of the layout of runs 27 and 29 were compared once with those of
+The views of the layout of runs 30 and 31 were compared once with those of
 a rebuild of release 2.0 (commit 000d6a1, whose views give release 2.0's
 ``clk`` latencies) by ``scripts/handoff/compare_release.py``; the whole list
-of 1,001 moved arcs is ``runs/r29_release_comparison.txt``, and the table
+of 1,001 moved arcs is ``runs/r31_release_comparison.txt``, and the table
 below is written from it by ``scripts/handoff/arc_groups.py``. The
 abstract's 239 pins, their shapes and the outline are equal. Of the 334
 arcs of each Liberty view, 334 moved by more than 20 ps at ss, 334 at tt
@@ -95,29 +97,30 @@ number of moved arcs (negative is earlier or smaller):
 ==============================  ==========================  ==========================  ==========================
 Arcs                            ss_100C_1v60                tt_025C_1v80                ff_n40C_1v95              
 ==============================  ==========================  ==========================  ==========================
-``apb_*`` hold                  -0.349 to -0.154 ns (39)    -0.204 to -0.067 ns (39)    -0.130 to -0.041 ns (39)  
-``apb_*`` setup                 +0.129 to +0.343 ns (39)    +0.055 to +0.200 ns (39)    +0.034 to +0.126 ns (39)  
-``apb_*`` clock to output       -0.598 to -0.077 ns (30)    -0.320 to -0.050 ns (30)    -0.192 to -0.040 ns (30)  
-``clk`` latency, max            -0.242 ns                   -0.134 ns                   -0.087 ns                 
-``clk`` latency, min            -0.218 ns                   -0.135 ns                   -0.091 ns                 
-``pclk`` latency, max           -0.269 ns                   -0.154 ns                   -0.105 ns                 
-``pclk`` latency, min           -0.247 ns                   -0.141 ns                   -0.096 ns                 
-``presetn`` setup               +0.178 ns                   +0.101 ns                   +0.070 ns                 
-``rst_n`` setup                 +0.167 ns                   +0.091 ns                   +0.066 ns                 
-``rx_*`` hold                   -0.757 to +0.654 ns (61)    -0.424 to +0.290 ns (61)    -0.286 to +0.199 ns (61)  
-``rx_*`` setup                  -0.838 to +0.586 ns (61)    -0.385 to +0.323 ns (61)    -0.270 to +0.221 ns (60)  
-``rx_ready`` clock to output    -0.348 ns                   -0.162 ns                   -0.092 ns                 
-``sb_*`` clock to output        -0.896 to +0.386 ns (71)    -0.483 to +0.166 ns (71)    -0.312 to +0.089 ns (71)  
-``sb_ready`` hold               +0.212 ns                   +0.084 ns                   +0.040 ns                 
-``sb_ready`` setup              +0.765 ns                   +0.455 ns                   +0.277 ns                 
-``scan_in`` hold                -0.415 to +0.293 ns (8)     -0.273 to +0.098 ns (8)     -0.178 to +0.088 ns (8)   
-``scan_in`` setup               -0.434 to +0.411 ns (8)     -0.171 to +0.271 ns (8)     -0.140 to +0.175 ns (8)   
-``scan_out`` clock to output    -0.305 to -0.158 ns (8)     -0.189 to -0.090 ns (8)     -0.124 to -0.069 ns (8)   
+``apb_*`` hold                  -0.348 to -0.153 ns (39)    -0.204 to -0.067 ns (39)    -0.130 to -0.041 ns (39)  
+``apb_*`` setup                 +0.128 to +0.340 ns (39)    +0.055 to +0.198 ns (39)    +0.034 to +0.126 ns (39)  
+``apb_*`` clock to output       -0.595 to -0.075 ns (30)    -0.318 to -0.049 ns (30)    -0.191 to -0.039 ns (30)  
+``clk`` latency, max            -0.228 ns                   -0.125 ns                   -0.083 ns                 
+``clk`` latency, min            -0.209 ns                   -0.130 ns                   -0.087 ns                 
+``pclk`` latency, max           -0.270 ns                   -0.155 ns                   -0.106 ns                 
+``pclk`` latency, min           -0.246 ns                   -0.140 ns                   -0.096 ns                 
+``presetn`` setup               +0.176 ns                   +0.101 ns                   +0.070 ns                 
+``rst_n`` setup                 +0.298 ns                   +0.158 ns                   +0.109 ns                 
+``rx_*`` hold                   -0.753 to +0.657 ns (61)    -0.423 to +0.290 ns (61)    -0.284 to +0.200 ns (61)  
+``rx_*`` setup                  -0.843 to +0.584 ns (61)    -0.386 to +0.323 ns (61)    -0.272 to +0.221 ns (60)  
+``rx_ready`` clock to output    -0.334 ns                   -0.155 ns                   -0.086 ns                 
+``sb_*`` clock to output        -0.880 to +0.376 ns (71)    -0.476 to +0.162 ns (71)    -0.307 to +0.088 ns (71)  
+``sb_ready`` hold               +0.220 ns                   +0.091 ns                   +0.046 ns                 
+``sb_ready`` setup              +0.754 ns                   +0.437 ns                   +0.274 ns                 
+``scan_in`` hold                -0.381 to +0.313 ns (8)     -0.247 to +0.108 ns (8)     -0.160 to +0.095 ns (8)   
+``scan_in`` setup               -0.453 to +0.382 ns (8)     -0.182 to +0.244 ns (8)     -0.146 to +0.157 ns (8)   
+``scan_out`` clock to output    -0.291 to -0.165 ns (8)     -0.174 to -0.095 ns (8)     -0.117 to -0.072 ns (8)   
 ==============================  ==========================  ==========================  ==========================
 
-The ``sb_*`` outputs leave up to 0.90 ns earlier at ss (``sb_carrier[4]``),
-the ``clk`` tree's latest arrival is 0.24 ns sooner at ss, and the ``rx_*``
-inputs need from 0.84 ns less to 0.59 ns more setup at ss. The top must
+The ``sb_*`` outputs leave up to 0.88 ns earlier at ss (``sb_carrier[4]``),
+the ``clk`` tree's latest arrival is 0.23 ns sooner at ss, the ``rx_*``
+inputs need from 0.84 ns less to 0.58 ns more setup at ss, and ``rst_n``
+needs 0.30 ns more setup at ss. The top must
 time its paths to and from the block again with the new views.
 
 

@@ -1193,21 +1193,20 @@ clock pin is 140 ps at tt against the 135 ps targeted: a spare flop in the
 north-east corner on its nearest leaf, a gated region's leaf with 626 um of
 wire.
 
-On release 2.1's final layout (run 29, the clean run that signed the release
-off), ``clk``'s mean arrival is 4.995 ns at ss, 2.786 ns at tt and 1.870 ns
-at ff, with the whole tree spread over 1.368, 0.730 and 0.486 ns, and the
-port registers lie within 0.271, 0.118 and 0.077 ns of the mean in
-``func``. ``pclk``'s mean is 4.750 ns at ss. The worst clock-tree pin is
+On release 2.1's final layout (run 31, the clean run that signed the release
+off), ``clk``'s mean arrival is 5.006 ns at ss, 2.793 ns at tt and 1.875 ns
+at ff, with the whole tree spread over 1.373, 0.725 and 0.483 ns, and the
+port registers lie within 0.260, 0.109 and 0.072 ns of the mean in
+``func``. ``pclk``'s mean is 4.751 ns at ss. The worst clock-tree pin is
 0.448 ns at ss, a branch buffer's input on the north branch, and the worst
-register clock pin 122 ps at tt, a spare flop among the ``u_sta1`` read
-address registers; ``clear_start`` is 114 ps. The tree stage had lifted
-that late port register onto a copy of its leaf's parent placed beside that
-parent, far from it (207 ps at tt on the routed layout). The ECO's drive
-round moves any clock buffer that drives a register clock pin over 145 ps
-at tt halfway from the driver of its input to the centroid of its loads,
-after the routed layout's clock report at tt, and that mended this one, as
-it mended a copy that gave two port registers 160 ps on release 2.1's first
-layout (run 18).
+register clock pin 119 ps at tt, a spare flop (``spare_00_01_flop``). The
+tree stage lifts a late port register, ``clear_start``, onto a copy of its
+leaf's parent placed beside that parent, far from it (207 ps at tt on the
+routed layout of run 29). The ECO's drive round moves any clock buffer that
+drives a register clock pin over 145 ps at tt halfway from the driver of
+its input to the centroid of its loads, after the routed layout's clock
+report at tt, and that mends this one, as it mended a copy that gave two
+port registers 160 ps on an earlier layout of release 2.1 (run 18).
 
 Both SDCs hold every pin of the clock trees to 0.5 ns of slew
 (``set_max_transition -clock_path``) and every other pin to 1.0 ns, inside
@@ -1232,7 +1231,7 @@ the banded tree and the spur it dropped the rule from the guides of three
 feeds (GRT-0273), and the detailed route put it on all 431 nets, clean,
 with 94,228 um of wire at the rule's width and 922 um tapered to the
 default width next to pins (run 15, ``make check-clock-rule``; 94,331 and
-979 um in run 17; 439 nets, 96,337 and 974 um in release 2.1's run 29, whose
+979 um in run 17; 439 nets, 96,438 and 979 um in release 2.1's run 31, whose
 global route, with the SRAMs' top edges on its grid, dropped the rule from
 no net). The ECO
 rounds keep the rule and route the ruled nets afresh, because the second
@@ -1302,11 +1301,26 @@ the pin, with the register in front of it. The nets on both sides of the
 inverter are held, so hold repair cannot pad a path to the pin; where hold
 at the pin is below 0.05 ns at ss or ff, the ECO's timing rounds put one
 held delay cell (``dlygate4sd3_1``) between the register and the inverter
-(four pins in run 29, the read addresses 7 and 8 of ``u_srv0`` and
+(four pins in run 31, the read addresses 7 and 8 of ``u_srv0`` and
 ``u_smp0``, which the SRAM clocks up to 0.27 ns after the register at ff).
 No cell meets 0.04 ns at ss, so
 each pin is listed in the sign-off configuration with the slew that the last
 routed run measured as its reason.
+
+In ``shift`` the reset synchronizers are bypassed, and ``rst_n`` and
+``presetn`` reach every flop from their ports under the shift SDC's 10 ns
+bound (``set_max_delay -from``), counted from the port budget's reference
+register, about 5.2 ns at ss. The flops' reset pins are timed by their
+recovery checks with the capture clock's latency; the antenna diodes on the
+reset tree's nets are unclocked and meet the bare bound, so they set the
+mode's setup slack. The tree that placement and repair build is a chain of
+buffers that each drive a branch and pass the signal on, some placed out at
+a side branch. The ECO's timing rounds give its slow stretches straight
+chains of ``buf_16``, fed from the last cell before the stretch and
+estimated at 0.35 ns for each 500 um, where a chain gains more than 0.3 ns,
+until the worst ``shift`` path has 1.2 ns or no chain gains enough (three
+chains of 11 buffers from the test-mode reset mux in run 31: +1.371 ns at
+ss, at an antenna diode 3.4 ns from the port).
 
 Each trellis step closes its add-compare-select in one cycle as a loop:
 path-metric register, fifth-symbol mux, add, compare, select, register. With

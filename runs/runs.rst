@@ -38,7 +38,9 @@ Run  Commit    Stage reached           WNS (ns)               TNS (ns)  Hold (ns
 26   cf90703   clean release sign-off  +0.842 (shift +0.122)  0         +0.029          0         0        653,408     r26_release_2_1.rst, clean clone, SIGNOFF PASS --release, release 2.1's first layout, replaced by run 29's
 27   f5a3e84   full sign-off, resumed  +0.812 (shift +0.034)  0         +0.047          0         0        653,229     r29_sram_pin_hold.rst, resumed from run 26's route, SIGNOFF FAIL (record), record written
 28   f5a3e84   third ECO round         not read               not read  not read        0         not run  not read    r29_sram_pin_hold.rst, clean clone, stopped by hand, route and two ECO rounds as run 27
-29   0e27823   clean release sign-off  +0.812 (shift +0.034)  0         +0.047          0         0        653,229     r29_sram_pin_hold.rst, clean clone, SIGNOFF PASS --release, release 2.1
+29   0e27823   clean release sign-off  +0.812 (shift +0.034)  0         +0.047          0         0        653,229     r29_sram_pin_hold.rst, clean clone, SIGNOFF PASS --release, release 2.1's second layout, replaced by run 31's
+30   a3f9835   full sign-off, resumed  +0.841 (shift +1.371)  0         +0.043          0         0        653,230     r31_shift_reset_trunks.rst, resumed from run 29's route, record written, SIGNOFF PASS
+31   6c2944c   clean release sign-off  +0.841 (shift +1.371)  0         +0.043          0         0        653,230     r31_shift_reset_trunks.rst, clean clone, SIGNOFF PASS --release, release 2.1
 ===  ========  ======================  =====================  ========  ==============  ========  =======  ==========  ================================================
 
 Area is standard-cell area without macros (1,519,579 um2 for the six SRAMs).
