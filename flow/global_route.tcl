@@ -5,7 +5,7 @@ set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# SRAM ANTENNA MODEL
+# ANTENNA MODELS
 # The database holds the kit's SRAM LEF, which has no antenna values. Each input pin takes the gate
 # area of the run-time copy, which sign-off reads too, so that antenna repair protects the nets into it.
 foreach lef [glob $flow_dir/sram/*.lef] {
@@ -22,6 +22,21 @@ foreach lef [glob $flow_dir/sram/*.lef] {
     }
     close $handle
     puts "[$master getName]: gate area on $annotated pins"
+}
+
+# The kit's LEF gives the diode's pin a gate area equal to its diffusion, which the checker adds to
+# the real gates' area and so divides the ratio by. The diode has no gate, so the pin gets an empty
+# model and keeps only its diffusion.
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] ne "CORE_ANTENNACELL"} continue
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] eq "SIGNAL" && [$mterm hasDefaultAntennaModel]} {
+                $mterm createDefaultAntennaModel
+                puts "[$master getName]/[$mterm getName]: gate area removed"
+            }
+        }
+    }
 }
 
 # CLOCK BUFFERS WITHOUT LOADS
@@ -73,6 +88,135 @@ puts "clock buffers without loads removed: $removed"
 routing_setup
 global_route -congestion_iterations 50 -congestion_report_file $flow_dir/global_route_congestion.rpt -verbose
 
+# Repair next to clock nets that carry the double-width rule has stopped with GRT-0183, so the rule
+# is taken off for the antenna buffers and the repair and put back once their incremental routes are
+# done. The clock nets are not touched by either and keep their routes.
+set ruled_nets {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+        lappend ruled_nets [list $net $rule]
+        $net setNonDefaultRule NULL
+    }
+}
+puts "clock rule on [llength $ruled_nets] nets, off for the repair"
+
+# ANTENNA BUFFERS
+# A diode's diffusion raises a layer's side-area limit by only about 170, so a long wire into a small
+# gate that no driver joins below that layer would need dozens of diodes (55 on one scan input of an
+# earlier layout). The repair's jumpers climb two layers, which met3 and met4 cannot under the met4
+# signal ceiling. Where a gate on those layers would still be over the limit at the repair's margin
+# with the 11 diodes that one repair iteration gives it at most, a buffer goes in at the pin and
+# takes the wire onto its larger gate: the smallest of buf_6 to buf_16 that leaves the wire within
+# what 11 diodes cover, taking the gate's own area for the wire's. A held buffer stops repair_design
+# (RSZ-3006), so the buffers are left free and any that the timing repairs size down get their own
+# size back after them.
+proc side_ratio_limit {table diffusion} {
+    set points [regexp -all -inline {[0-9.]+} $table]
+    lassign $points x0 y0
+    set slope 0
+    foreach {x y} [lrange $points 2 end] {
+        set slope [expr {($y - $y0) / ($x - $x0)}]
+        if {$diffusion < $x} break
+        lassign [list $x $y] x0 y0
+    }
+    return [expr {$y0 + ($diffusion - $x0) * $slope}]
+}
+proc side_ratio_diffusion {table limit} {
+    set points [regexp -all -inline {[0-9.]+} $table]
+    lassign $points x0 y0
+    if {$limit <= $y0} {
+        return 0
+    }
+    set slope 1
+    foreach {x y} [lrange $points 2 end] {
+        if {$y > $y0} {
+            set slope [expr {($x - $x0) / ($y - $y0)}]
+            if {$limit <= $y} break
+        }
+        lassign [list $x $y] x0 y0
+    }
+    return [expr {$x0 + ($limit - $y0) * $slope}]
+}
+proc lef_gate_area {views master pin} {
+    set pin_pattern [string map {[ \\[ ] \\]} $pin]
+    if {![regexp "\nMACRO $master\n.*?\n *PIN $pin_pattern\n(.*?)\n *END $pin_pattern\n" $views -> body]
+            || ![regexp {ANTENNAGATEAREA\s+([0-9.]+) ;} $body -> area]} {
+        error "no gate area for $master/$pin in the LEF views"
+    }
+    return $area
+}
+set handle [open $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef]
+set technology [read $handle]
+close $handle
+set handle [open $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef]
+set cells [read $handle]
+close $handle
+foreach lef [glob $flow_dir/sram/*.lef] {
+    set handle [open $lef]
+    append cells [read $handle]
+    close $handle
+}
+if {![regexp {\nMACRO sky130_fd_sc_hd__diode_2\n.*?ANTENNADIFFAREA\s+([0-9.]+) ;} $cells -> diode_area]} {
+    error "no diffusion area for sky130_fd_sc_hd__diode_2 in the kit's LEF"
+}
+check_antennas -report_file $flow_dir/global_route_antenna_first.rpt
+set handle [open $flow_dir/global_route_antenna_first.rpt]
+set gates {}
+foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} continue
+    if {[regexp {^\s*Layer:\s+(\S+)} $line -> layer]} continue
+    if {[regexp {^\s*Partial area ratio:\s+([0-9.]+)} $line -> ratio]} continue
+    if {![regexp {^\s*Required ratio:\s+([0-9.]+) \(Side area\) \(VIOLATED\)} $line -> limit]} continue
+    if {![regexp "\nLAYER $layer\n\[^\n\]*\n(.*?)\nEND $layer\n" $technology -> body]
+            || ![regexp {ANTENNADIFFSIDEAREARATIO PWL ([^;]*);} $body -> table]} {
+        error "no side-area ratio table for $layer in the technology LEF"
+    }
+    set limit_with_diodes [expr {0.7 * [side_ratio_limit $table [expr {[side_ratio_diffusion $table $limit] + 11 * $diode_area}]]}]
+    if {$ratio <= $limit_with_diodes} continue
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "antenna report names $pin, which is not in the layout"
+    }
+    set net [$iterm getNet]
+    if {$layer ni {met3 met4}} continue
+    if {[$net isDoNotTouch] || [[$iterm getInst] isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+        puts "antenna buffer: none for $pin on [$net getName], a held or clock pin"
+        continue
+    }
+    set gate_area [lef_gate_area $cells [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]]
+    set side_area [expr {$ratio * $gate_area}]
+    foreach buffer {sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16} {
+        set buffer_area [lef_gate_area $cells $buffer A]
+        if {$side_area / $buffer_area <= $limit_with_diodes} break
+    }
+    dict set gates $pin [list $buffer $layer $ratio $limit]
+}
+close $handle
+global_route -start_incremental
+set buffered 0
+set antenna_buffers {}
+dict for {pin figures} $gates {
+    lassign $figures buffer_name layer ratio limit
+    set iterm [$block findITerm $pin]
+    set net [$iterm getNet]
+    incr buffered
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_name] antenna_buffer_$buffered]
+    set output [odb::dbNet_create $block antenna_buffer_net_$buffered]
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $iterm connect $output
+    set box [$iterm getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    dict set antenna_buffers [$buffer getName] $buffer_name
+    puts "antenna buffer: [$buffer getName] $buffer_name for $pin on [$net getName], side-area ratio $ratio on $layer against $limit"
+}
+puts "antenna buffers: $buffered"
+detailed_placement
+global_route -end_incremental
+
 # TIMING AT GLOBAL ROUTE
 # The SDC is read again on the routed estimate, because its port budgets count from the register
 # at the clock's mean arrival, which it picks when it is read.
@@ -85,18 +229,6 @@ puts "global route: setup ss [format %.3f [sta::worst_slack -corner ss -max]] ns
 # after the tree, because the diodes that follow slow the nets that they load. The hold repair
 # leaves scan_en free for the shift paths.
 set delay_cells [get_lib_cells {*/sky130_fd_sc_hd__clkdlybuf4s* */sky130_fd_sc_hd__dlygate4sd* */sky130_fd_sc_hd__dlymetal6s*}]
-# Repair next to clock nets that carry the double-width rule has stopped with GRT-0183, so the rule
-# is taken off for the repair and put back once the incremental route is done. The clock nets are
-# not touched by the repair and keep their routes.
-set ruled_nets {}
-foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
-        lappend ruled_nets [list $net $rule]
-        $net setNonDefaultRule NULL
-    }
-}
-puts "clock rule on [llength $ruled_nets] nets, off for the repair"
 global_route -start_incremental
 set_dont_use $delay_cells
 repair_design
@@ -105,6 +237,15 @@ unset_dont_use $delay_cells
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 30
 set_case_analysis 0 [get_ports scan_en]
+dict for {name master} $antenna_buffers {
+    set buffer [$block findInst $name]
+    if {$buffer eq "NULL"} {
+        puts "antenna buffer: $name removed by the timing repair"
+    } elseif {[lef_gate_area $cells [[$buffer getMaster] getName] A] < [lef_gate_area $cells $master A]} {
+        puts "antenna buffer: $name sized back from [[$buffer getMaster] getName] to $master"
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+    }
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/global_route_congestion_repair.rpt
 foreach entry $ruled_nets {
