@@ -190,6 +190,35 @@ check-spares-bad:
 		echo "list_spares.py failed on a chain listing without a spare flop as expected"; \
 	fi
 
+# Partial antenna ratios on the final GDS, with the metal and gates inside the cells and SRAMs that
+# the router's check, which reads only abstracts, does not see.
+.PHONY: check-gds-antenna check-gds-antenna-bad
+check-gds-antenna:
+	@mkdir -p build/own
+	@python3 scripts/antenna/gds_antenna.py $(FLOW)/final.gds $(FLOW)/final.def --out build/own/gds_antenna.txt \
+		> build/own/gds_antenna.log 2>&1; status=$$?; \
+	sed -n '/^layer /,/^EVERY/p' build/own/gds_antenna.log; tail -3 build/own/gds_antenna.log; exit $$status
+
+# A long met3 wire and a short one that reach their driver only through met4 must fail on their
+# net, and the short one joined to its driver below met3 must pass.
+GDS_ANTENNA_CASES := build/own/gds_antenna_cases
+check-gds-antenna-bad:
+	python3 scripts/antenna/make_bad_case.py --out $(GDS_ANTENNA_CASES)
+	@for case in long_wire driver_above; do \
+		python3 scripts/antenna/gds_antenna.py $(GDS_ANTENNA_CASES)/$$case.gds $(GDS_ANTENNA_CASES)/$$case.def \
+			> $(GDS_ANTENNA_CASES)/$$case.log 2>&1; status=$$?; \
+		if [ $$status -ne 1 ]; then \
+			tail -20 $(GDS_ANTENNA_CASES)/$$case.log; echo "gds_antenna.py gave exit status $$status on $$case"; exit 1; \
+		fi; \
+		grep -m 1 "(net $$case): .* on met3, against " $(GDS_ANTENNA_CASES)/$$case.log || { \
+			echo "gds_antenna.py failed on $$case, but not on its met3 wire"; exit 1; }; \
+		echo "gds_antenna.py failed on $$case as expected"; \
+	done
+	@python3 scripts/antenna/gds_antenna.py $(GDS_ANTENNA_CASES)/driver_below.gds $(GDS_ANTENNA_CASES)/driver_below.def \
+		> $(GDS_ANTENNA_CASES)/driver_below.log 2>&1 || { \
+		tail -20 $(GDS_ANTENNA_CASES)/driver_below.log; echo "gds_antenna.py failed on driver_below"; exit 1; }
+	@echo "gds_antenna.py passed driver_below as expected"
+
 # The leaf buffer with the longest routed net, made a clkbuf_1, must fail the clock report at ss on
 # its slew. CLOCK_DB names a layout other than the final one.
 .PHONY: check-clock-report-bad
@@ -212,7 +241,7 @@ signoff-ci:
 signoff-early: place
 	signoff run signoff/hull_eq.toml --early $(FLOW)/place.odb --out build/signoff/early
 
-ci: signoff-ci check-rtl-asserts check-rtl-asserts-bad check-cdc-reset check-cdc-reset-bad check-xcheck check-xcheck-bad check-cells-bad place check-cells signoff-early check-floorplan check-floorplan-bad
+ci: signoff-ci check-rtl-asserts check-rtl-asserts-bad check-cdc-reset check-cdc-reset-bad check-xcheck check-xcheck-bad check-cells-bad check-gds-antenna-bad place check-cells signoff-early check-floorplan check-floorplan-bad
 
 clean-flow:
 	rm -rf $(FLOW) $(CELLS)
@@ -360,7 +389,8 @@ signoff: gds final-picture
 		> build/own/scan_wires.txt 2>&1 || status=1; \
 	CORNER=ff_n40C_1v95 $(OPENROAD) flow/port_hold_report.tcl > build/own/port_hold_ff.log 2>&1 || status=1; \
 	$(MAKE) --no-print-directory check-clock-rule || status=1; \
+	$(MAKE) --no-print-directory check-gds-antenna || status=1; \
 	$(MAKE) --no-print-directory check-cells-bad check-floorplan-bad FLOORPLAN_DB=$(FLOW)/final.odb check-scan-bad \
 		check-xcheck-bad check-rtl-asserts-bad check-cdc-reset-bad check-handoff-bad check-clock-report-bad check-spares-bad \
-		check-clock-rule-bad || status=1; \
+		check-clock-rule-bad check-gds-antenna-bad || status=1; \
 	exit $$status
