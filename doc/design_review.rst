@@ -414,4 +414,20 @@ its first layout (run 26), and the third one of its second (run 29).
        netlist with the RTL
      - run 31: three chains, 11 buffers; ``shift`` setup at ss +1.371 ns,
        equivalence passes
+   * - 2.1-R4
+     - Antenna ratios on the GDS: long met3 and met4 wires into one small
+       gate, which the router's checker passed because the kit's cell LEF
+       gives the diode's pin a gate area equal to its diffusion, so that
+       every diode divided the ratio. The GDS of run 32 (the layout of run
+       31) has 59 nets over the technology LEF's side-area limits
+       (``sb_timing[1]``'s SCD pin: 8,777 against 4,513 on met3).
+     - high
+     - The global route stage gives the diode's pin no gate area, and puts
+       a buffer at each met3 or met4 gate that 11 diodes would not protect
+       (specification, *Floorplan*).
+     - ``make check-gds-antenna`` on the final GDS, with the cells' and
+       SRAMs' own layout, and its bad input; sign-off antenna
+     - run 34: no net over a limit, the nearest 80% of its limit on met1
+       and 70% on met3 and met4; 208 buffers and 2,532 diodes; the bad
+       input fails on its two wires joined above met3
 

@@ -30,60 +30,103 @@ netlists, SPEF, Liberty, SDC and the LEF abstract), and run its timing, DRC,
 LVS, antenna checks and scan pattern generation again. The floorplan and the
 pin routing of the top stay as they are. Inside the block, each SRAM now
 stands 0.8 um lower than in release 2.0, with its top edge on a line of the
-global route's grid. The figures below are run 31's, the clean run that
-signed the release off; run 30 built the same layout. This layout replaces
-release 2.1's earlier ones (commit 05f3e06, run 26, and commit 0e27823,
-run 29). Against run 26's, four SRAM address pins have a held delay cell
-between their register and their pin inverter; against run 29's, the reset
-tree has three straight chains of buffers from the test-mode reset mux,
-which take ``rst_n``'s path in ``shift`` from +0.034 to +1.371 ns of slack
-at ss. Every view differs from theirs, and a top that took them must take
-these.
+global route's grid. The figures below are run 34's, the clean run that
+signed the release off; run 33 built the same layout. This layout replaces
+release 2.1's earlier ones (commit 05f3e06, run 26; commit 0e27823, run 29;
+commit 6c2944c, run 31). Against run 31's, it is new from the global route
+on: 208 buffers stand at the gates of long met3 and met4 wires, with 2,532
+antenna diodes where run 32, rebuilding run 31's layout, has 3,278, so that
+no net's antenna ratio on the GDS is over the technology LEF's limits. Run
+32's GDS has 59 nets over them. Every view differs from theirs, and a top that
+took them must take these.
 
 - 76 groups of spare cells, 684 cells and 9,509 um², on the same grid as
-  release 2.0; none is used. The standard-cell area is 653,230 um² with
-  them and 643,721 um² without.
+  release 2.0; none is used. The standard-cell area is 653,902 um² with
+  them and 644,393 um² without.
 - The scan chains hold 6,726 flops (one more than release 2.0: the status
   crossing's new flop), the ``clk`` chains 908 or 909, so the shift still
-  takes 909 cycles. Hops from Q to the next SCD pin: 225,151 um, the
+  takes 909 cycles. Hops from Q to the next SCD pin: 225,014 um, the
   longest 1,749 um.
-- 95 hold cells lie on port paths at ff, all on inputs and all needed by the
-  port hold report's rule; none is on an output path. The ECO's last round
-  took out six that the drive round's layout no longer needed.
-- 439 clock nets above the leaves carry the double-width rule, 96,438 um at
+- 98 hold cells lie on port paths at ff, all on inputs; none is on an
+  output path. One of them, ``hold5323`` on ``rx_q1[1]``, is not needed by
+  the port hold report's rule (0.053 ns of hold slack at ff without it).
+  The ECO's last round took out three that the drive round's layout no
+  longer needed.
+- 439 clock nets above the leaves carry the double-width rule, 96,346 um at
   the rule's width.
-- The worst hold slack at ff, +0.043 ns, is on the port path from
-  ``rx_i0[11]`` to ``u_ingress.entry0[47]``. The SRAM address and mask pins have 0.07 ns or more (the
-  four with a hold cell 0.44 ns or more); their slack rests on the SRAMs'
-  typical-only Liberty.
-- In the shift mode, ``rst_n``'s path through the reset tree ends 1.371 ns
+- The worst hold slack at ff, +0.046 ns, is on the scan path from
+  ``u_irc.truncated[1][8]`` to the SCD pin of ``u_smp1.read_data[10]``.
+  The SRAM address and mask pins have 0.053 ns or more (the two with a hold
+  cell 0.44 ns or more); their slack rests on the SRAMs' typical-only
+  Liberty.
+- In the shift mode, ``rst_n``'s path through the reset tree ends 1.305 ns
   inside the shift SDC's 10 ns bound at ss, at an antenna diode 3.4 ns from
   the port (release 2.0's worst shift setup: +0.949 ns).
+- Antenna ratios, measured on the GDS with the cells' and SRAMs' own layout
+  against the technology LEF's limits, reach at most 80% of their limit
+  (met1) and 70% on met2 to met4. The LEF abstract states no antenna values
+  for the block's pins, so the top's router and checker see no gate behind
+  an input pin; a check on the merged GDS sees them.
 
 Clock insertion and skew, release 2.1
 -------------------------------------
 
-From run 31's own clock report, the same in ``func`` and ``shift``,
+From run 34's own clock report, the same in ``func`` and ``shift``,
 counted as for release 2.0 below:
 
 =======  ================  =============  =============  =============
 Clock    Figure            ss_100C_1v60   tt_025C_1v80   ff_n40C_1v95
 =======  ================  =============  =============  =============
-clk      mean arrival      5.006 ns       2.793 ns       1.875 ns
-clk      insertion         6.133 ns       3.380 ns       2.263 ns
-clk      whole-tree skew   1.373 ns       0.725 ns       0.483 ns
-pclk     mean arrival      4.751 ns       2.666 ns       1.807 ns
-pclk     insertion         4.786 ns       2.689 ns       1.823 ns
-pclk     whole-tree skew   0.074 ns       0.047 ns       0.034 ns
+clk      mean arrival      5.003 ns       2.792 ns       1.874 ns
+clk      insertion         6.132 ns       3.390 ns       2.269 ns
+clk      whole-tree skew   1.380 ns       0.739 ns       0.493 ns
+pclk     mean arrival      4.749 ns       2.665 ns       1.807 ns
+pclk     insertion         4.785 ns       2.688 ns       1.823 ns
+pclk     whole-tree skew   0.076 ns       0.048 ns       0.034 ns
 =======  ================  =============  =============  =============
 
-The Liberty views carry ``clk``'s latency at its port as 6.083 ns at ss,
-3.352 ns at tt and 2.243 ns at ff (hand-off check).
+The Liberty views carry ``clk``'s latency at its port as 6.082 ns at ss,
+3.361 ns at tt and 2.249 ns at ff (hand-off check).
 
-Port arcs against release 2.0
------------------------------
+Port arcs against run 31's views
+--------------------------------
 
-The views of the layout of runs 30 and 31 were compared once with those of
+A top that took the views of run 31's layout must take these. They were
+compared with the views of run 32, which rebuilt run 31's layout and gives
+its ``clk`` latencies, by ``scripts/handoff/compare_release.py``; the whole
+list of 185 moved arc values is ``runs/r34_release_comparison.txt``. The
+abstract's 239 pins, their shapes and the outline are equal. Of the 334 arcs
+of each Liberty view, 83 moved by more than 20 ps at ss, 59 at tt and 43 at
+ff. By group, the largest change over each arc's tables, with the number of
+moved arcs:
+
+==============================  ==========================  ==========================  ==========================
+Arcs                            ss_100C_1v60                tt_025C_1v80                ff_n40C_1v95              
+==============================  ==========================  ==========================  ==========================
+``apb_*`` clock to output       -0.049 to +0.046 ns (2)     -0.026 to +0.025 ns (2)     none moved                
+``rx_*`` hold                   -1.091 to +0.020 ns (8)     -0.523 to -0.024 ns (5)     -0.357 to -0.069 ns (4)   
+``rx_*`` setup                  -0.020 to +1.211 ns (8)     +0.020 to +0.581 ns (7)     +0.079 to +0.396 ns (4)   
+``rx_ready`` clock to output    +0.105 ns                   +0.042 ns                   +0.026 ns                 
+``sb_*`` clock to output        -0.439 to +0.493 ns (44)    -0.222 to +0.268 ns (30)    -0.132 to +0.173 ns (22)  
+``sb_ready`` hold               +0.025 ns                   none moved                  none moved                
+``sb_ready`` setup              -0.079 ns                   -0.045 ns                   -0.026 ns                 
+``scan_in`` hold                -0.326 to +0.026 ns (6)     -0.194 to +0.058 ns (5)     -0.134 to +0.036 ns (4)   
+``scan_in`` setup               -0.024 to +0.359 ns (6)     -0.058 to +0.218 ns (5)     -0.035 to +0.151 ns (5)   
+``scan_out`` clock to output    +0.023 to +0.147 ns (6)     +0.027 to +0.078 ns (3)     +0.042 to +0.050 ns (2)   
+==============================  ==========================  ==========================  ==========================
+
+Three inputs, ``rx_i0[3]``, ``rx_i0[11]`` and ``rx_q1[1]``, keep a hold
+cell that the ECO's last round took out of run 31's layout, so they need
+1.20 to 1.21 ns more setup and 1.08 to 1.09 ns less hold at ss. The ``sb_*``
+outputs leave up to 0.44 ns earlier or 0.49 ns later at ss. ``clk``'s
+latency arc moved by less than 20 ps at every corner.
+
+Port arcs of run 31's layout against release 2.0
+------------------------------------------------
+
+This comparison was made for run 31's layout and was not repeated for run
+34's; the arcs above moved on top of it. The views of the layout of runs 30
+and 31 were compared once with those of
 a rebuild of release 2.0 (commit 000d6a1, whose views give release 2.0's
 ``clk`` latencies) by ``scripts/handoff/compare_release.py``; the whole list
 of 1,001 moved arcs is ``runs/r31_release_comparison.txt``, and the table

@@ -970,6 +970,19 @@ with met5 over the macros joined to their met4 rings. The block's
 power pins are on met5. Static IR drop is at most 3% per rail, with 5 mW per
 macro (an estimate).
 
+Antenna ratios are held to the technology LEF's side-area limits, per layer
+and with a driver or diode counted only through the layers up to the one
+checked. The router's checker reads the LEF views only, so the flow gives it
+what the GDS has: each SRAM input pin gets a gate area of 0.06 um² (the kit's
+SRAM LEFs state none), and the diode's pin loses the gate area that the
+kit's cell LEF gives it, since a diode has no gate. One diode raises a
+layer's limit by about 170, and the router's jumpers climb two layers, which
+met3 and met4 cannot under the met4 ceiling. A met3 or met4 gate that 11
+diodes would not protect therefore gets a buffer (``buf_6`` to ``buf_16``) at
+its pin in the global route stage, and diodes cover the rest. The own check
+``scripts/antenna/gds_antenna.py`` measures the ratios on the final GDS, with
+the cells' and SRAMs' own layout.
+
 
 Spare cells
 ===========
@@ -1193,13 +1206,13 @@ clock pin is 140 ps at tt against the 135 ps targeted: a spare flop in the
 north-east corner on its nearest leaf, a gated region's leaf with 626 um of
 wire.
 
-On release 2.1's final layout (run 31, the clean run that signed the release
-off), ``clk``'s mean arrival is 5.006 ns at ss, 2.793 ns at tt and 1.875 ns
-at ff, with the whole tree spread over 1.373, 0.725 and 0.483 ns, and the
-port registers lie within 0.260, 0.109 and 0.072 ns of the mean in
-``func``. ``pclk``'s mean is 4.751 ns at ss. The worst clock-tree pin is
-0.448 ns at ss, a branch buffer's input on the north branch, and the worst
-register clock pin 119 ps at tt, a spare flop (``spare_00_01_flop``). The
+On release 2.1's final layout (run 34, the clean run that signed the release
+off), ``clk``'s mean arrival is 5.003 ns at ss, 2.792 ns at tt and 1.874 ns
+at ff, with the whole tree spread over 1.380, 0.739 and 0.493 ns, and the
+port registers lie within 0.253, 0.106 and 0.078 ns of the mean in
+``func``. ``pclk``'s mean is 4.749 ns at ss. The worst clock-tree pin is
+0.453 ns at ss, a branch buffer's input on the north branch, and the worst
+register clock pin 121 ps at tt, ``clear_start`` on the moved copy. The
 tree stage lifts a late port register, ``clear_start``, onto a copy of its
 leaf's parent placed beside that parent, far from it (207 ps at tt on the
 routed layout of run 29). The ECO's drive round moves any clock buffer that
@@ -1231,7 +1244,7 @@ the banded tree and the spur it dropped the rule from the guides of three
 feeds (GRT-0273), and the detailed route put it on all 431 nets, clean,
 with 94,228 um of wire at the rule's width and 922 um tapered to the
 default width next to pins (run 15, ``make check-clock-rule``; 94,331 and
-979 um in run 17; 439 nets, 96,438 and 979 um in release 2.1's run 31, whose
+979 um in run 17; 439 nets, 96,346 and 998 um in release 2.1's run 34, whose
 global route, with the SRAMs' top edges on its grid, dropped the rule from
 no net). The ECO
 rounds keep the rule and route the ruled nets afresh, because the second
@@ -1301,8 +1314,8 @@ the pin, with the register in front of it. The nets on both sides of the
 inverter are held, so hold repair cannot pad a path to the pin; where hold
 at the pin is below 0.05 ns at ss or ff, the ECO's timing rounds put one
 held delay cell (``dlygate4sd3_1``) between the register and the inverter
-(four pins in run 31, the read addresses 7 and 8 of ``u_srv0`` and
-``u_smp0``, which the SRAM clocks up to 0.27 ns after the register at ff).
+(two pins in run 34, the read addresses 7 and 8 of ``u_srv0``, which the
+SRAM clocks up to 0.27 ns after the register at ff).
 No cell meets 0.04 ns at ss, so
 each pin is listed in the sign-off configuration with the slew that the last
 routed run measured as its reason.
@@ -1319,7 +1332,7 @@ a side branch. The ECO's timing rounds give its slow stretches straight
 chains of ``buf_16``, fed from the last cell before the stretch and
 estimated at 0.35 ns for each 500 um, where a chain gains more than 0.3 ns,
 until the worst ``shift`` path has 1.2 ns or no chain gains enough (three
-chains of 11 buffers from the test-mode reset mux in run 31: +1.371 ns at
+chains of 11 buffers from the test-mode reset mux in run 34: +1.305 ns at
 ss, at an antenna diode 3.4 ns from the port).
 
 Each trellis step closes its add-compare-select in one cycle as a loop:

@@ -41,6 +41,9 @@ Run  Commit    Stage reached           WNS (ns)               TNS (ns)  Hold (ns
 29   0e27823   clean release sign-off  +0.812 (shift +0.034)  0         +0.047          0         0        653,229     r29_sram_pin_hold.rst, clean clone, SIGNOFF PASS --release, release 2.1's second layout, replaced by run 31's
 30   a3f9835   full sign-off, resumed  +0.841 (shift +1.371)  0         +0.043          0         0        653,230     r31_shift_reset_trunks.rst, resumed from run 29's route, record written, SIGNOFF PASS
 31   6c2944c   clean release sign-off  +0.841 (shift +1.371)  0         +0.043          0         0        653,230     r31_shift_reset_trunks.rst, clean clone, SIGNOFF PASS --release, release 2.1
+32   b750cf7   GDS, antenna check      not run                not run   not run         0         not run  not run     r34_antenna_ratios.rst, clean clone, run 31's routed database, 59 nets over antenna limits on the GDS
+33   72cd21b   partial sign-off        +0.606 (shift +1.305)  0         +0.046          0         not run  653,902     r34_antenna_ratios.rst, resumed from run 32's tree stage, record written, GDS antenna check passes
+34   f201ee8   clean release sign-off  +0.606 (shift +1.305)  0         +0.046          0         0        653,902     r34_antenna_ratios.rst, clean clone, SIGNOFF PASS --release, port hold report fails, release 2.1
 ===  ========  ======================  =====================  ========  ==============  ========  =======  ==========  ================================================
 
 Area is standard-cell area without macros (1,519,579 um2 for the six SRAMs).
