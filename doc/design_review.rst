@@ -428,6 +428,6 @@ its first layout (run 26), and the third one of its second (run 29).
      - ``make check-gds-antenna`` on the final GDS, with the cells' and
        SRAMs' own layout, and its bad input; sign-off antenna
      - run 34: no net over a limit, the nearest 80% of its limit on met1
-       and 70% on met3 and met4; 208 buffers and 2,532 diodes; the bad
+       and 69 to 70% on met2 to met4; 208 buffers and 2,532 diodes; the bad
        input fails on its two wires joined above met3
 

@@ -64,7 +64,7 @@ took them must take these.
   the port (release 2.0's worst shift setup: +0.949 ns).
 - Antenna ratios, measured on the GDS with the cells' and SRAMs' own layout
   against the technology LEF's limits, reach at most 80% of their limit
-  (met1) and 70% on met2 to met4. The LEF abstract states no antenna values
+  (met1) and 69 to 70% on met2 to met4. The LEF abstract states no antenna values
   for the block's pins, so the top's router and checker see no gate behind
   an input pin; a check on the merged GDS sees them.
 

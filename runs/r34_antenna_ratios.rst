@@ -3,7 +3,7 @@ Runs 32 to 34: antenna ratios on the GDS
 
 The layout of release 2.1 as run 31 built it passed sign-off's antenna
 check, which is ``check_antennas`` on the LEF views, but its GDS broke the
-technology LEF's side-area limits on met3 and met4. Run 32 rebuilt that
+technology LEF's side-area limits on met2 to met4. Run 32 rebuilt that
 layout (commit b750cf7, a clean clone and an empty ``build/``; its routed
 database equals run 31's byte for byte), and the new own check
 ``scripts/antenna/gds_antenna.py`` measured its GDS with the cells' and
@@ -26,9 +26,9 @@ The kit's cell LEF gives the pin of ``sky130_fd_sc_hd__diode_2`` an
 the gate area of every pin in a cluster, so each diode divided the ratio as
 well as raising the limit. The net into ``sb_timing[1]``'s SCD pin carried
 11 diodes: the checker saw 0.159 um² of real gate and 4.78 um² of diode
-"gate" and passed it, while on the GDS the ratio is 8777 against 4513. Each of the
-63 clusters is a long met3 or met4 wire (one on met2) into small gates,
-0.144 to 0.318 um² in all.
+"gate" and passed it, while on the GDS the ratio is 8777 against 4513.
+Each of the 63 clusters is a long met3 or met4 wire (one on met2) into
+0.144 to 0.318 um² of gate.
 
 The SRAM input pins already had a gate area of 0.06 um² in the flow's
 run-time copy of their LEF, and every input pin of the cell LEF has one,
@@ -104,17 +104,18 @@ read the ``signoff`` recipe of 72cd21b, which runs neither GDS antenna
 target, so ``make check-gds-antenna check-gds-antenna-bad`` was run after
 it on the same tree: no net over a limit (the nearest 80% of its limit, on
 met1), and the bad input failed on both wires joined above met3 and passed
-the one joined below. One own check failed: the report of hold
-cells on port paths finds ``hold5323`` on ``rx_q1[1]`` not needed by its
-rule (0.053 ns of hold slack at ff without it against 0.05), so make ended
-with an error; every other own check and bad input passed.
+the one joined below. One own check failed: the report of hold cells on
+port paths finds ``hold5323`` on ``rx_q1[1]`` not needed by its rule
+(0.053 ns of hold slack at ff without it against 0.05), so make ended with
+an error; every other own check and bad input passed. The run took 179
+minutes.
 Picture: ``runs/r34_release_2_1.png``.
 
 ======================================  ====================  ====================
 Figure                                  Run 32 (b750cf7)      Run 34 (f201ee8)
 ======================================  ====================  ====================
 nets over a limit on the GDS            59 (63 clusters)      0
-``check_antennas``, sign-off            0                     0
+``check_antennas``, sign-off            0 (run 31)            0
 antenna diodes                          3,278                 2,532
 antenna buffers                         none                  208
 setup at ss, ``func``                   +0.841 ns             +0.606 ns
@@ -125,8 +126,9 @@ power at tt                             92.70 mW              92.76 mW
 wire                                    3,053,992 um          3,052,442 um
 ======================================  ====================  ====================
 
-Run 32's sign-off figures are run 31's, whose layout it rebuilt; its GDS
-check is its own.
+Run 32 ran no sign-off. The sign-off figures in its column are run 31's,
+whose routed database it rebuilt byte for byte and whose ``clk`` latencies
+its views give; its GDS check and diode count are its own.
 
 What failed or was not checked
 ------------------------------
@@ -141,11 +143,11 @@ What failed or was not checked
   round's layout had +0.808 ns; the drive round, which does not time its
   repeaters, took it to +0.624 ns. No attempt was made on it.
 - The report that found the fault counted 42 nets on this layout; the own
-  check finds 59, with the six nets that the report named on the same
-  layers and limits. The report's ratios are 0.2 to 0.9% higher, and are
-  reproduced exactly when each via's pad perimeter is added to the wire's;
-  the check keeps the merged outline. The report's full list was not
-  available.
+  check finds 59, among them the twelve that the report named, on the same
+  layers with the same limits. The report's ratios are 0.2 to 1.7% higher;
+  for six of them they are reproduced exactly when each via's pad
+  perimeter is added to the wire's, and the check keeps the merged outline.
+  The report's full list was not available.
 - The own check extends each PWL table past its last point with the last
   segment's slope. Read flat there, the supply net VPWR, which the tie
   cells' poly resistors join to 28 tie-high inputs, breaks the met4 limit

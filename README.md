@@ -71,7 +71,7 @@ changed where release 2.1's first builds failed or missed a target:
   ceiling, so the stage first puts a buffer (`buf_6` to `buf_16`) at each
   met3 or met4 gate that 11 diodes would not protect: 208 in run 34, with
   2,532 diodes (run 32: 3,278). On run 34's GDS no net is over a
-  limit; the nearest reach 80% of theirs on met1 and 70% on met2 to met4.
+  limit; the nearest reach 80% of theirs on met1 and 69 to 70% on met2 to met4.
 - The tree stage ends without the placer's mirroring pass. That pass broke
   a tie between two equal clock feed buffers in one column differently from
   run to run, so that the same inputs gave two databases, and one of them
@@ -233,7 +233,7 @@ uses it at every corner).
 | Power on the workload, tt | *2.0 target*: at most 91.3 mW | 92.76 mW (missed, see Open items), clock group 18.09 mW, macros 53.32 mW; the total and the macros' share are *estimates* | 93.41 mW, clock group 18.67 mW (*estimate*) | sign-off power |
 | Static IR drop, 5 mW per SRAM | <= 3% per rail | 0.045% (*estimate*: SRAM current from the specification's figure) | 0.044% | sign-off |
 | DRC, LVS and antennas (`check_antennas` on the LEF views) | clean | clean | clean | sign-off |
-| Antenna ratios on the GDS, with the cells' and SRAMs' own layout | no cluster over the technology LEF's side-area or cut-area limit | none over; nearest 80% of its limit on met1, 70% on met2 to met4 | not measured (run 32, rebuilding run 31's layout: 59 nets over) | `make check-gds-antenna` |
+| Antenna ratios on the GDS, with the cells' and SRAMs' own layout | no cluster over the technology LEF's side-area or cut-area limit | none over; nearest 80% of its limit on met1, 69 to 70% on met2 to met4 | not measured (run 32, rebuilding run 31's layout: 59 nets over) | `make check-gds-antenna` |
 | Equivalence, RTL and gate-level simulation | pass | pass | pass | sign-off equiv, rtl, gatesim |
 | Removed cells in any netlist, the GDS or a hand-off view | none | none | none | `scripts/cells/check_cells.py`, hand-off check |
 | Pin order, pin sides, SRAM pin drivers, SRAM top edges on the global route's grid | as the specification | pass on the routed layout | pass (top edges then 0.8 um above the grid) | `scripts/floorplan/check_floorplan.py` |
@@ -379,9 +379,9 @@ Release 2.1 is signed off (run 34). What remains, with its reason:
   resistors join to 28 tie-high inputs, breaks the met4 limit with its
   straps (14,606 against 11,600 on run 32's layout). The report that found
   the antenna fault counted 42 nets on run 31's layout where the check
-  finds 59; the six nets that it named agree on layer and limit, and its
-  ratios are 0.2 to 0.9% higher, as when each via's pad perimeter is added
-  to the wire's. Its full list was not available.
+  finds 59; the twelve nets that it named agree on layer and limit, and its
+  ratios are 0.2 to 1.7% higher (for six of them exactly as when each via's
+  pad perimeter is added to the wire's). Its full list was not available.
 - The LEF abstract states no antenna values (gate area behind an input pin,
   diffusion behind an output, metal inside the block), so the top's router
   and checker see no gate behind the block's inputs. A top that checks
