@@ -327,7 +327,7 @@ sky130A PDK with sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
 | `tb/` | the self-checking testbench, RTL assertions, SRAM simulation models, unit benches |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, hand-off scripts, the pin-order file |
-| `scripts/` | cell list and its check, floorplan check, scan and four-state simulations, spare list, scan wires, size by unit, hand-off checks, the release comparison and its summary by arc group, the release 1.2 pin table, the SRAM pin reasons script |
+| `scripts/` | cell list and its check, floorplan check, scan and four-state simulations, spare list, scan wires, size by unit, hand-off checks, the release comparison and its summary by arc group, the release 1.2 pin table, the SRAM pin reasons script, the GDS antenna check and the generator of its bad cases |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), review table, integration notes |
 | `runs/` | runs table, run records and the sign-off figure record |
