@@ -79,7 +79,7 @@ SRAM_LEFS := $(FLOW)/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(FLOW)/sram/sky
 global_route: cts
 	@$(STAGE) sram_lef $(FLOW)/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef -- flow/sram_lef.py \
 		-- python3 flow/sram_lef.py --out $(FLOW)/sram
-	@$(STAGE) global_route $(FLOW)/global_route.odb -- flow/global_route.tcl constraints/func.sdc $(OPENROAD_INPUTS) \
+	@$(STAGE) global_route $(FLOW)/global_route.odb -- flow/global_route.tcl flow/antenna_rules.tcl constraints/func.sdc $(OPENROAD_INPUTS) \
 		$(FLOW)/cts.odb $(SRAM_LEFS) \
 		-- $(OPENROAD) flow/global_route.tcl
 
@@ -90,7 +90,7 @@ route: global_route
 # Each ECO round extracts the layout that it starts from with the sign-off rules, one corner a
 # session. The first round starts from the routed layout, and each later one from the one before.
 # The first two repair timing and slew; the third mends only the long wires and clock pins left, and
-# the fourth only takes out hold cells on port paths. No round adds a clock cell. The fourth
+# the judging rounds after it only take cells out. No round adds a clock cell. The fourth
 # argument names inputs that only one round reads.
 ECO_CORNERS := ss_100C_1v60 ff_n40C_1v95
 define eco_round
@@ -117,13 +117,34 @@ eco3: eco2
 		$(OPENROAD) flow/clock_report.tcl
 	$(call eco_round,eco2,eco3,drive,flow/eco_drive.tcl flow/eco_clock.tcl $(ECO3_CLOCK))
 
-# The last round takes out the hold cells on port paths that the drive round's extracted layout
-# no longer needs (flow/eco_port_hold.tcl).
+# THE JUDGING ROUNDS
+# Each judging round takes out, on its own extraction of the layout before it, the antenna buffers
+# that the wires no longer need (flow/eco_antenna_buffers.tcl) and the hold cells on port paths that
+# hold no longer needs (flow/eco_port_hold.tcl). A round that takes nothing out writes its input
+# unchanged, and its layout is the judged one (judged.odb), which the final stage reads; so every
+# such cell of the final layout was judged on that layout. The rounds are eco4 to eco7; if eco7
+# still takes a cell out, the flow stops.
+JUDGE_ROUNDS := eco4 eco5 eco6 eco7
+JUDGE_INPUTS := flow/eco_antenna_buffers.tcl flow/antenna_rules.tcl flow/eco_port_hold.tcl $(SRAM_LEFS)
 eco4: eco3
-	$(call eco_round,eco3,eco4,port_hold,flow/eco_port_hold.tcl)
+	@input=eco3; for round in $(JUDGE_ROUNDS); do \
+		for corner in $(ECO_CORNERS); do \
+			$(STAGE) $${round}_parasitics_$$corner $(FLOW)/$${round}_parasitics/$$corner.spef -- flow/eco_parasitics.tcl \
+				flow/setup.tcl $(FLOW)/$$input.odb \
+				-- env CORNER=$$corner ECO_INPUT=$$input ECO_OUTPUT=$$round $(OPENROAD) flow/eco_parasitics.tcl || exit 1; \
+		done; \
+		$(STAGE) $$round $(FLOW)/$$round.odb -- flow/eco.tcl constraints/func.sdc constraints/shift.sdc $(OPENROAD_INPUTS) \
+			$(FLOW)/$$input.odb $(foreach corner,$(ECO_CORNERS),$(FLOW)/$${round}_parasitics/$(corner).spef) $(JUDGE_INPUTS) \
+			-- env ECO_INPUT=$$input ECO_OUTPUT=$$round ECO_MODE=judge $(OPENROAD) flow/eco.tcl || exit 1; \
+		if grep -q '^judging round: no cell taken out' $(FLOW)/$$round.rpt; then \
+			cp $(FLOW)/$$round.odb $(FLOW)/judged.odb; exit 0; \
+		fi; \
+		input=$$round; \
+	done; \
+	echo "eco4: the last judging round, $$input, still took cells out" >&2; exit 1
 
 final: eco4
-	@$(STAGE) final $(FLOW)/final.odb -- flow/final.tcl constraints/func.sdc $(OPENROAD_INPUTS) $(FLOW)/eco4.odb \
+	@$(STAGE) final $(FLOW)/final.odb -- flow/final.tcl constraints/func.sdc $(OPENROAD_INPUTS) $(FLOW)/judged.odb \
 		-- $(OPENROAD) flow/final.tcl
 
 # Case files of the testbench, written by the model's generator.

@@ -1,13 +1,13 @@
 # One ECO round: ECO_INPUT names the checkpoint that it starts from, ECO_OUTPUT the one that it
 # writes, with its report, and the parasitics extracted from the input are read from
-# ECO_OUTPUT_parasitics. ECO_MODE chooses the edits: timing, drive or port_hold. No round adds a
+# ECO_OUTPUT_parasitics. ECO_MODE chooses the edits: timing, drive or judge. No round adds a
 # clock cell.
 source flow/setup.tcl
 set eco_input $::env(ECO_INPUT)
 set eco_output $::env(ECO_OUTPUT)
 set eco_mode $::env(ECO_MODE)
-if {$eco_mode ni {timing drive port_hold}} {
-    error "ECO_MODE is $eco_mode, not timing, drive or port_hold"
+if {$eco_mode ni {timing drive judge}} {
+    error "ECO_MODE is $eco_mode, not timing, drive or judge"
 }
 load_checkpoint $eco_input
 set block [ord::get_db_block]
@@ -29,7 +29,7 @@ proc slack_line {label} {
 proc read_shift_constraints {} {
     unset_path_exceptions -from [get_clocks clk] -to [get_clocks pclk]
     unset_path_exceptions -from [get_clocks pclk] -to [get_clocks clk]
-    read_constraints constraints/shift.sdc
+    read_mode_constraints constraints/shift.sdc
     unset_case_analysis [get_ports scan_en]
 }
 
@@ -84,6 +84,54 @@ proc read_extracted {} {
     read_spef -corner ff $flow_dir/${eco_output}_parasitics/ff_n40C_1v95.spef
 }
 read_extracted
+
+# WIRE LOADS OF EDITED NETS
+# A net that an edit makes has no parasitics until the reroute, and a net whose pins an edit moves
+# keeps what the timer holds of its extraction. So the drive round builds each mend from new nets,
+# and each takes its share of the extracted wire capacitance as a load (set_wire_load), which each
+# read of constraints sets again. The timer gives capacitance in farads and set_load takes the
+# user's unit (pF), so the value is converted; a load given in farads is nothing to the timer.
+set wire_loads {}
+proc sta_pin {iterm} {
+    set name [$iterm getName /]
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        set pin [sta::find_pin [string map {\\ ""} $name]]
+    }
+    if {$pin eq "NULL" || $pin eq ""} {
+        error "no timing pin for $name"
+    }
+    return $pin
+}
+proc sta_net {net} {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        set nets [get_nets -of_objects [sta_pin $driver]]
+    } elseif {[llength [$net getBTerms]]} {
+        set nets [get_nets -of_objects [get_ports [[lindex [$net getBTerms] 0] getName]]]
+    } else {
+        error "net [$net getName] has neither a driver nor a port"
+    }
+    if {[llength $nets] != 1} {
+        error "net [$net getName]: [llength $nets] timing nets found from its driver"
+    }
+    return $nets
+}
+proc set_wire_load {net cap} {
+    global wire_loads
+    dict set wire_loads [$net getName] $cap
+    set_load [sta::capacitance_sta_ui $cap] [sta_net $net]
+}
+proc read_mode_constraints {sdc} {
+    global wire_loads block
+    read_constraints $sdc
+    dict for {name cap} $wire_loads {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            set_load [sta::capacitance_sta_ui $cap] [sta_net $net]
+        }
+    }
+}
 
 # The port budgets count from the register at the clock's mean arrival, which the SDC picks when it
 # is read, so it is read after the parasitics. Read before them, it picked a register 0.25 ns late
@@ -295,6 +343,45 @@ proc pin_xy {pin} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# TAKING A CELL OUT
+# A buffer or delay cell that a judging round takes out leaves its two nets joined: the pins of one
+# move onto the other. The net that keeps its name is the one with a port, if either has one (a
+# cell before an output port). It keeps what the timer holds of its extracted parasitics until the
+# reroute, so the timing of the joined net in the session is an estimate; the next judging round
+# reads the rerouted layout. Returns the kept net's name and the number of pins moved.
+proc take_out_cell {inst} {
+    global block touched_nets
+    set name [$inst getName]
+    set input [$inst findITerm A]
+    set output [$inst findITerm X]
+    if {$input eq "NULL" || $output eq "NULL"} {
+        error "cell $name ([[$inst getMaster] getName]) has no A or X pin"
+    }
+    set in_net [$input getNet]
+    set out_net [$output getNet]
+    set keep $in_net
+    set drop $out_net
+    if {[llength [$out_net getBTerms]]} {
+        if {[llength [$in_net getBTerms]]} {
+            error "cell $name lies between two ports"
+        }
+        set keep $out_net
+        set drop $in_net
+    }
+    odb::dbInst_destroy $inst
+    set pins {}
+    foreach iterm [$drop getITerms] {
+        lappend pins $iterm
+    }
+    foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $keep
+    }
+    odb::dbNet_destroy $drop
+    lappend touched_nets $keep
+    return [list [$keep getName] [llength $pins]]
+}
+
 # PLACEMENT BEFORE THE ECO
 remove_fillers
 set before {}
@@ -318,8 +405,10 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 # The timing rounds repair timing and slew in both modes. The drive round (ECO_MODE drive) mends only
-# the long wires and clock pins that the earlier rounds left, and the last round (ECO_MODE port_hold)
-# only takes out the hold cells on port paths that hold no longer needs.
+# the long wires and clock pins that the earlier rounds left. The judging rounds (ECO_MODE judge)
+# only take out the antenna buffers that the wires no longer need and the hold cells on port paths
+# that hold no longer needs, judged on the layout that the round starts from; a judging round that
+# takes out nothing writes that layout unchanged.
 if {$eco_mode eq "timing"} {
     # FUNCTIONAL REPAIR
     # The margins leave room for the difference between the resizer's estimate and the extracted wires.
@@ -405,7 +494,7 @@ if {$eco_mode eq "timing"} {
     puts $eco_report [slack_line "shift after repair"]
 
     # FUNCTIONAL HOLD AFTER THE SHIFT EDITS
-    read_constraints constraints/func.sdc
+    read_mode_constraints constraints/func.sdc
     sram_pin_hold 0.05
     repair_timing -hold -hold_margin 0.05
     set_dont_use $delay_cells
@@ -418,7 +507,18 @@ if {$eco_mode eq "timing"} {
 } elseif {$eco_mode eq "drive"} {
     source flow/eco_drive.tcl
 } else {
+    set taken_out 0
+    source flow/eco_antenna_buffers.tcl
     source flow/eco_port_hold.tcl
+    if {!$taken_out} {
+        puts $eco_report "judging round: no cell taken out, $eco_input written unchanged as $eco_output"
+        close $eco_report
+        puts [exec cat $flow_dir/$eco_output.rpt]
+        file copy -force $flow_dir/$eco_input.odb $flow_dir/$eco_output.odb
+        file copy -force $flow_dir/$eco_input.v $flow_dir/$eco_output.v
+        exit
+    }
+    puts $eco_report "judging round: $taken_out cells taken out"
 }
 
 # LEGALIZE THE CHANGES

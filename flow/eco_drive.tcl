@@ -59,6 +59,11 @@ foreach line [split $violations \n] {
         dict set skipped [$net getName] "a clock, held or port-driven net"
         continue
     }
+    # The driver keeps its net below, so a port on it would stay ahead of the repeaters.
+    if {[llength [$net getBTerms]]} {
+        dict set skipped [$net getName] "a net with a port"
+        continue
+    }
     dict set long_nets [$net getName] $net
 }
 set ss_scene [sta::find_scene ss]
@@ -240,6 +245,7 @@ proc new_buffer {name x y} {
 }
 
 set drives 0
+set chains {}
 dict for {name net} $long_nets {
     set wire_cap [[sta::find_net $name] wire_capacitance $ss_scene max]
     set driver [$net getFirstOutput]
@@ -284,6 +290,9 @@ dict for {name net} $long_nets {
         set far $near
         set near {}
     }
+    # Every net of the mend is new, and each gets its driver before its loads, so that the timer
+    # reads each net's driver and its load (set_wire_load) as they are; the old net goes once it
+    # has lost its pins. The driver keeps the near loads and the first buffer on a net of its own.
     set buffer [new_buffer drive_${eco_output}_[incr drives] $driver_x $driver_y]
     set near_net [odb::dbNet_create $block [$buffer getName]_in]
     $driver disconnect
@@ -291,12 +300,18 @@ dict for {name net} $long_nets {
     [$buffer findITerm A] connect $near_net
     set repeaters [expr {$far_node < 0 ? 0 : int(ceil($far_length / double($repeater_spacing))) - 1}]
     if {$repeaters < 1} {
+        set far_net [odb::dbNet_create $block [$buffer getName]_out]
+        [$buffer findITerm X] connect $far_net
+        foreach iterm $far {
+            $iterm disconnect
+            $iterm connect $far_net
+        }
         foreach iterm $near {
             $iterm disconnect
             $iterm connect $near_net
         }
-        [$buffer findITerm X] connect $net
-        set_load $wire_cap [sta::find_net $name]
+        odb::dbNet_destroy $net
+        set_wire_load $far_net $wire_cap
         set wire_text [expr {$far_node < 0 ? "wire not read" : "[format %.0f [expr {$far_length / $dbu}]] um to the farthest load"}]
         puts $eco_report "long wire: $name, [format %.1f [expr {$wire_cap * 1e15}]] fF of wire, $wire_text, [llength $far] loads on [$buffer getName], [llength $near] near the driver"
         continue
@@ -346,30 +361,87 @@ dict for {name net} $long_nets {
     }
     for {set k 0} {$k <= $repeaters} {incr k} {
         set stage [lindex $stages $k]
-        if {$k == $repeaters} {
-            set stage_net $net
-        } else {
-            set stage_net [odb::dbNet_create $block [$stage getName]_out]
+        set stage_net [odb::dbNet_create $block [$stage getName]_out]
+        [$stage findITerm X] connect $stage_net
+        if {$k < $repeaters} {
+            [[lindex $stages [expr {$k + 1}]] findITerm A] connect $stage_net
         }
         foreach iterm [lindex $stage_loads $k] {
             $iterm disconnect
             $iterm connect $stage_net
         }
-        [$stage findITerm X] connect $stage_net
-        if {$k < $repeaters} {
-            [[lindex $stages [expr {$k + 1}]] findITerm A] connect $stage_net
-        }
+        set_wire_load $stage_net [expr {$wire_cap / ($repeaters + 1)}]
     }
-    for {set k 0} {$k <= $repeaters} {incr k} {
-        set stage_net [[[lindex $stages $k] findITerm X] getNet]
-        set_load [expr {$wire_cap / ($repeaters + 1)}] [sta::find_net [$stage_net getName]]
-    }
+    odb::dbNet_destroy $net
     set counts {}
     foreach stage_load $stage_loads {
         lappend counts [llength $stage_load]
     }
     puts $eco_report "long wire: $name, [format %.1f [expr {$wire_cap * 1e15}]] fF of wire, [format %.0f [expr {$far_length / $dbu}]] um to the farthest load, [$buffer getName] and $repeaters repeaters at [join $places {, }], loads per stage [join $counts { }]"
+    lappend chains [list $name $driver [$buffer getName]]
 }
+
+# TIMING OF THE DRIVE BUFFERS
+# The repeaters keep the wire's slew within the bar, and each stage adds its delay to every path
+# through the net. A drive buffer next to a strong driver is a stage that the slew does not need,
+# so for each net with repeaters both are timed: with the drive buffer, and with the driver taking
+# the first stretch of wire and the near loads itself. The one with the better setup slack at ss in
+# functional mode through the driver's output is kept, provided that it leaves no more pins over
+# 80% of the SDC's slew limit or over a capacitance limit.
+proc drive_violations {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+set_max_transition [expr {0.8 * $sdc_slew_limit}] [current_design]
+set dropped 0
+foreach chain $chains {
+    lassign $chain name driver buffer_name
+    set buffer [$block findInst $buffer_name]
+    set near_net [[$buffer findITerm A] getNet]
+    set first_net [[$buffer findITerm X] getNet]
+    set first_name [$first_net getName]
+    set first_load [dict get $wire_loads $first_name]
+    set with [get_property [sta_pin $driver] slack_max]
+    set violations_with [drive_violations]
+    # Without it, the driver's own net takes the buffer's loads and their wire.
+    set first_loads {}
+    foreach iterm [$first_net getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+            lappend first_loads $iterm
+        }
+    }
+    lassign [$buffer getLocation] x y
+    odb::dbInst_destroy $buffer
+    foreach iterm $first_loads {
+        $iterm disconnect
+        $iterm connect $near_net
+    }
+    odb::dbNet_destroy $first_net
+    dict unset wire_loads $first_name
+    set_wire_load $near_net $first_load
+    set without [get_property [sta_pin $driver] slack_max]
+    set violations_without [drive_violations]
+    if {$without > $with && $violations_without <= $violations_with} {
+        incr dropped
+        puts $eco_report [format "drive buffer timing: %s, setup at ss %.3f ns with %s, %.3f ns without it; taken out" \
+            $name $with $buffer_name $without]
+        continue
+    }
+    set buffer [new_buffer $buffer_name $x $y]
+    set first_net [odb::dbNet_create $block $first_name]
+    [$buffer findITerm X] connect $first_net
+    foreach iterm $first_loads {
+        $iterm disconnect
+        $iterm connect $first_net
+    }
+    [$buffer findITerm A] connect $near_net
+    dict unset wire_loads [$near_net getName]
+    set_load 0 [sta_net $near_net]
+    set_wire_load $first_net $first_load
+    puts $eco_report [format "drive buffer timing: %s, setup at ss %.3f ns with %s, %.3f ns without it (%d pins over the bar against %d); kept" \
+        $name $with $buffer_name $without $violations_without $violations_with]
+}
+set_max_transition $sdc_slew_limit [current_design]
+puts $eco_report "drive buffers taken out on their timing: $dropped of [llength $chains]"
 dict for {name reason} $skipped {
     puts $eco_report "over 80% of the slew limit, not mended: $name, $reason"
 }
@@ -386,7 +458,7 @@ puts $eco_report [slack_line "func with scan_en free, after the buffers"]
 read_shift_constraints
 repair_timing -hold -hold_margin 0.05
 puts $eco_report [slack_line "shift after the buffers"]
-read_constraints constraints/func.sdc
+read_mode_constraints constraints/func.sdc
 puts $eco_report [slack_line "func at the end"]
 
 # CLOCK CELLS

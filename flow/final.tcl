@@ -1,5 +1,5 @@
 source flow/setup.tcl
-load_checkpoint eco4
+load_checkpoint judged
 set block [ord::get_db_block]
 
 # FINAL VIEWS

@@ -110,56 +110,9 @@ puts "clock rule on [llength $ruled_nets] nets, off for the repair"
 # takes the wire onto its larger gate: the smallest of buf_6 to buf_16 that leaves the wire within
 # what 11 diodes cover, taking the gate's own area for the wire's. A held buffer stops repair_design
 # (RSZ-3006), so the buffers are left free and any that the timing repairs size down get their own
-# size back after them.
-proc side_ratio_limit {table diffusion} {
-    set points [regexp -all -inline {[0-9.]+} $table]
-    lassign $points x0 y0
-    set slope 0
-    foreach {x y} [lrange $points 2 end] {
-        set slope [expr {($y - $y0) / ($x - $x0)}]
-        if {$diffusion < $x} break
-        lassign [list $x $y] x0 y0
-    }
-    return [expr {$y0 + ($diffusion - $x0) * $slope}]
-}
-proc side_ratio_diffusion {table limit} {
-    set points [regexp -all -inline {[0-9.]+} $table]
-    lassign $points x0 y0
-    if {$limit <= $y0} {
-        return 0
-    }
-    set slope 1
-    foreach {x y} [lrange $points 2 end] {
-        if {$y > $y0} {
-            set slope [expr {($x - $x0) / ($y - $y0)}]
-            if {$limit <= $y} break
-        }
-        lassign [list $x $y] x0 y0
-    }
-    return [expr {$x0 + ($limit - $y0) * $slope}]
-}
-proc lef_gate_area {views master pin} {
-    set pin_pattern [string map {[ \\[ ] \\]} $pin]
-    if {![regexp "\nMACRO $master\n.*?\n *PIN $pin_pattern\n(.*?)\n *END $pin_pattern\n" $views -> body]
-            || ![regexp {ANTENNAGATEAREA\s+([0-9.]+) ;} $body -> area]} {
-        error "no gate area for $master/$pin in the LEF views"
-    }
-    return $area
-}
-set handle [open $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef]
-set technology [read $handle]
-close $handle
-set handle [open $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef]
-set cells [read $handle]
-close $handle
-foreach lef [glob $flow_dir/sram/*.lef] {
-    set handle [open $lef]
-    append cells [read $handle]
-    close $handle
-}
-if {![regexp {\nMACRO sky130_fd_sc_hd__diode_2\n.*?ANTENNADIFFAREA\s+([0-9.]+) ;} $cells -> diode_area]} {
-    error "no diffusion area for sky130_fd_sc_hd__diode_2 in the kit's LEF"
-}
+# size back after them. The ECO's judging rounds take out the buffers that the routed wires, split
+# by later edits, no longer need (flow/eco_antenna_buffers.tcl).
+source flow/antenna_rules.tcl
 check_antennas -report_file $flow_dir/global_route_antenna_first.rpt
 set handle [open $flow_dir/global_route_antenna_first.rpt]
 set gates {}
@@ -168,11 +121,7 @@ foreach line [split [read $handle] "\n"] {
     if {[regexp {^\s*Layer:\s+(\S+)} $line -> layer]} continue
     if {[regexp {^\s*Partial area ratio:\s+([0-9.]+)} $line -> ratio]} continue
     if {![regexp {^\s*Required ratio:\s+([0-9.]+) \(Side area\) \(VIOLATED\)} $line -> limit]} continue
-    if {![regexp "\nLAYER $layer\n\[^\n\]*\n(.*?)\nEND $layer\n" $technology -> body]
-            || ![regexp {ANTENNADIFFSIDEAREARATIO PWL ([^;]*);} $body -> table]} {
-        error "no side-area ratio table for $layer in the technology LEF"
-    }
-    set limit_with_diodes [expr {0.7 * [side_ratio_limit $table [expr {[side_ratio_diffusion $table $limit] + 11 * $diode_area}]]}]
+    set limit_with_diodes [diode_repair_limit $layer $limit]
     if {$ratio <= $limit_with_diodes} continue
     set iterm [$block findITerm $pin]
     if {$iterm eq "NULL"} {
@@ -184,10 +133,10 @@ foreach line [split [read $handle] "\n"] {
         puts "antenna buffer: none for $pin on [$net getName], a held or clock pin"
         continue
     }
-    set gate_area [lef_gate_area $cells [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]]
+    set gate_area [lef_gate_area [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]]
     set side_area [expr {$ratio * $gate_area}]
     foreach buffer {sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16} {
-        set buffer_area [lef_gate_area $cells $buffer A]
+        set buffer_area [lef_gate_area $buffer A]
         if {$side_area / $buffer_area <= $limit_with_diodes} break
     }
     dict set gates $pin [list $buffer $layer $ratio $limit]
@@ -241,7 +190,7 @@ dict for {name master} $antenna_buffers {
     set buffer [$block findInst $name]
     if {$buffer eq "NULL"} {
         puts "antenna buffer: $name removed by the timing repair"
-    } elseif {[lef_gate_area $cells [[$buffer getMaster] getName] A] < [lef_gate_area $cells $master A]} {
+    } elseif {[lef_gate_area [[$buffer getMaster] getName] A] < [lef_gate_area $master A]} {
         puts "antenna buffer: $name sized back from [[$buffer getMaster] getName] to $master"
         $buffer swapMaster [[ord::get_db] findMaster $master]
     }
