@@ -115,7 +115,7 @@ eco3: eco2
 		$(FLOW)/eco2.odb \
 		-- env CLOCK_DB=$(FLOW)/eco2.odb CLOCK_REPORT_DIR=$(FLOW)/eco3_clock MODE=func CORNER=tt_025C_1v80 \
 		$(OPENROAD) flow/clock_report.tcl
-	$(call eco_round,eco2,eco3,drive,flow/eco_drive.tcl flow/eco_clock.tcl $(ECO3_CLOCK))
+	$(call eco_round,eco2,eco3,drive,flow/eco_drive.tcl flow/eco_long_wires.tcl flow/eco_clock.tcl $(ECO3_CLOCK))
 
 # THE JUDGING ROUNDS
 # Each judging round takes out, on its own extraction of the layout before it, the antenna buffers
@@ -125,7 +125,7 @@ eco3: eco2
 # such cell of the final layout was judged on that layout. The rounds are eco4 to eco7; if eco7
 # still takes a cell out, the flow stops.
 JUDGE_ROUNDS := eco4 eco5 eco6 eco7
-JUDGE_INPUTS := flow/eco_antenna_buffers.tcl flow/antenna_rules.tcl flow/eco_port_hold.tcl $(SRAM_LEFS)
+JUDGE_INPUTS := flow/eco_long_wires.tcl flow/eco_antenna_buffers.tcl flow/antenna_rules.tcl flow/eco_port_hold.tcl $(SRAM_LEFS)
 eco4: eco3
 	@input=eco3; for round in $(JUDGE_ROUNDS); do \
 		for corner in $(ECO_CORNERS); do \
@@ -136,7 +136,7 @@ eco4: eco3
 		$(STAGE) $$round $(FLOW)/$$round.odb -- flow/eco.tcl constraints/func.sdc constraints/shift.sdc $(OPENROAD_INPUTS) \
 			$(FLOW)/$$input.odb $(foreach corner,$(ECO_CORNERS),$(FLOW)/$${round}_parasitics/$(corner).spef) $(JUDGE_INPUTS) \
 			-- env ECO_INPUT=$$input ECO_OUTPUT=$$round ECO_MODE=judge $(OPENROAD) flow/eco.tcl || exit 1; \
-		if grep -q '^judging round: no cell taken out' $(FLOW)/$$round.rpt; then \
+		if grep -q '^judging round: no cell taken out and no long wire mended' $(FLOW)/$$round.rpt; then \
 			cp $(FLOW)/$$round.odb $(FLOW)/judged.odb; exit 0; \
 		fi; \
 		input=$$round; \

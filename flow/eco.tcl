@@ -406,9 +406,10 @@ global_route -start_incremental
 
 # The timing rounds repair timing and slew in both modes. The drive round (ECO_MODE drive) mends only
 # the long wires and clock pins that the earlier rounds left. The judging rounds (ECO_MODE judge)
-# only take out the antenna buffers that the wires no longer need and the hold cells on port paths
-# that hold no longer needs, judged on the layout that the round starts from; a judging round that
-# takes out nothing writes that layout unchanged.
+# mend the long wires that the rounds before them left and take out the antenna buffers that the
+# wires no longer need and the hold cells on port paths that hold no longer needs, judged on the
+# layout that the round starts from; a judging round that changes nothing writes that layout
+# unchanged.
 if {$eco_mode eq "timing"} {
     # FUNCTIONAL REPAIR
     # The margins leave room for the difference between the resizer's estimate and the extracted wires.
@@ -508,17 +509,21 @@ if {$eco_mode eq "timing"} {
     source flow/eco_drive.tcl
 } else {
     set taken_out 0
+    source flow/eco_long_wires.tcl
+    if {$drives} {
+        repair_hold_after_buffers
+    }
     source flow/eco_antenna_buffers.tcl
     source flow/eco_port_hold.tcl
-    if {!$taken_out} {
-        puts $eco_report "judging round: no cell taken out, $eco_input written unchanged as $eco_output"
+    if {!$taken_out && !$drives} {
+        puts $eco_report "judging round: no cell taken out and no long wire mended, $eco_input written unchanged as $eco_output"
         close $eco_report
         puts [exec cat $flow_dir/$eco_output.rpt]
         file copy -force $flow_dir/$eco_input.odb $flow_dir/$eco_output.odb
         file copy -force $flow_dir/$eco_input.v $flow_dir/$eco_output.v
         exit
     }
-    puts $eco_report "judging round: $taken_out cells taken out"
+    puts $eco_report "judging round: $taken_out cells taken out, $drives long wires mended"
 }
 
 # LEGALIZE THE CHANGES

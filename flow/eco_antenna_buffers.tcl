@@ -90,6 +90,12 @@ foreach entry $buffers {
     lassign $entry name inst
     set in_net [[$inst findITerm A] getNet]
     set out_net [[$inst findITerm X] getNet]
+    # A net that this round's long-wire mend made has no wire yet; the next round judges it.
+    if {[$in_net getWire] in {NULL ""} || [$out_net getWire] in {NULL ""}} {
+        incr kept_wire
+        puts $eco_report "antenna buffer kept: $name, a net without wire in this round"
+        continue
+    }
     set in_ratios [pin_antenna_ratios $in_net]
     set out_ratios [pin_antenna_ratios $out_net]
     if {![dict exists $in_ratios $name/A]} {

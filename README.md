@@ -9,6 +9,15 @@ with per-survivor feedback of the fifth tap, and sends 116 six-bit soft bits
 with a timing offset and an SNR code to the channel decoder. It is built for
 sky130hd at 78 MHz on the fab's approved cell list, with six SRAM macros.
 
+**Status: release 2.1 is not signed off.** Run 36, a clean `make signoff
+THREADS=8 SIGNOFF_FLAGS=--release` of commit dc28bbe, gave SIGNOFF FAIL on
+electrical: after the ECO's first judging round rerouted it, the net from
+`_90504_` to `u_srv0.write_address_n[5]` has 1.063 ns of slew at ss against
+1.0 (setup at ss +0.812 ns in func, the port hold report passes, no net over
+an antenna limit on the GDS). The judging rounds now mend such long wires
+too; a working build of that flow ran through the GDS only (run 37), and no
+clean run of it was made. Earlier text below still describes run 34.
+
 **Status: release 2.1 is signed off.** Release 2.1 is commit f201ee8: the
 flow of commit 72cd21b, the own GDS antenna check of commit 3eeacdd and the
 figure record of the layout; the commits after it add documents and run
